@@ -56,4 +56,12 @@ module saury_queue #(
     tail <= push_data;
   end
 
+  // push only with room, pop only with an entry
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!pop || count != 2'd0);
+      assert (!push || slot != 2'd2);
+    end
+  end
+
 endmodule

@@ -331,4 +331,13 @@ module saury_slice_miss_tracker #(
   assign event_replay_drop = head_drop;
   assign event_fill_error = fill_valid && !fill_good;
 
+  // Admission keeps a free entry for every lookup in flight, and a header
+  // matches at most one entry.
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!allocate || !(&busy));
+      assert ((match & (match - 1'b1)) == '0);
+    end
+  end
+
 endmodule

@@ -47,4 +47,12 @@ module saury_slice_queue #(
     end
   end
 
+  // No push into a full queue. A pop needs an entry or the pass-through push.
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!pop || push || count != '0);
+      assert (!push || pop || count != COUNT_BITS'(DEPTH));
+    end
+  end
+
 endmodule

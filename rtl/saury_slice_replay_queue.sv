@@ -85,4 +85,11 @@ module saury_slice_replay_queue #(
 
   assign free_slots = 8'd128 - stored - 8'(read_pending) - 8'(head_count);
 
+  // admission keeps a slot for every request in flight
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!push || free_slots != 8'd0);
+    end
+  end
+
 endmodule
