@@ -9,13 +9,13 @@ ci-model:
 	python3 model/test_ref.py
 	python3 model/test_set_spread.py
 
-# lock, design, bench and mutants at both levels
+# lock, design, bench, coverage and mutants at both levels
 ci-slice-function:
 	signoff lock
-	signoff run signoff/saury_slice.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(CI_OUT)/ci_slice
+	signoff run signoff/saury_slice.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/ci_slice
 
 ci-top-function:
-	signoff run signoff/saury_top.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(CI_OUT)/ci_top
+	signoff run signoff/saury_top.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/ci_top
 
 # slice through global placement with its checks, then both levels' constraints
 ci-physical:

@@ -365,7 +365,9 @@ Events and counters
 -------------------
 
 Each slice reports its events as 2-bit counts of the events in each cycle.
-The top adds them into the counters.
+The top adds them into the counters. Only drops can reach two in one cycle
+(one at decode and one at the replay head), so bit 1 of every other count
+is always 0 and the top does not read it.
 
 ================  ================  =============================================================
 slice output      counter           one count for each

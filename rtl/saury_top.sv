@@ -331,10 +331,25 @@ module saury_top
     .cfg_invalidate(cfg_invalidate)
   );
 
+  // A slice drops at most two requests in a cycle and has at most one of each
+  // other event, so it holds bit 1 of those counts at 0 and its timing view
+  // has no arc for it. Only the drop count is carried whole.
+  logic [7:0][6:0][1:0] counted_events;
+
+  for (genvar slice = 0; slice < 8; slice++) begin : g_events
+    for (genvar event_index = 0; event_index < 7; event_index++) begin : g_event
+      if (event_index == 4) begin : g_drop
+        assign counted_events[slice][event_index] = slice_events[slice][event_index];
+      end else begin : g_single
+        assign counted_events[slice][event_index] = {1'b0, slice_events[slice][event_index][0]};
+      end
+    end
+  end
+
   saury_counters u_counters (
     .clk(clk),
     .rst_n(core_rst_n),
-    .slice_events(slice_events),
+    .slice_events(counted_events),
     .fill_id_error(fill_id_error),
     .count(event_count)
   );

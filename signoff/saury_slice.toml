@@ -43,3 +43,24 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after synthesis; the RTL ties scan_out low"
+
+# Constant outputs and unread inputs of the planned port list
+[[allow]]
+what = "constant_output"
+names = ["ar_entry[3]", "ar_entry[4]", "ar_len[4]", "ar_len[5]", "ar_len[6]", "ar_len[7]"]
+reason = "entries stay below the eight of the tracker and a burst has at most 16 beats; the top reads neither"
+
+[[allow]]
+what = "constant_output"
+names = ["evt_hit[1]", "evt_miss[1]", "evt_prefetch[1]", "evt_replay[1]", "evt_fill_error[1]", "evt_empty[1]"]
+reason = "only drops can count two in one cycle; the top reads bit 0 of the other events"
+
+[[allow]]
+what = "unread_input"
+names = ["fill_resp[0]"]
+reason = "only bit 1 of the AXI response tells an error (SLVERR or DECERR)"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice's reset comes registered from the top, which bypasses its synchronizers in test mode; the port stays for the planned port list"

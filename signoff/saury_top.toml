@@ -48,3 +48,52 @@ name = ["req0_*", "req1_*", "fill0_*", "fill1_*", "m0_ar*", "m1_ar*", "cfg_h*", 
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# Fixed AXI fields and unread AHB bits
+[[allow]]
+what = "constant_output"
+names = ["m0_arsize", "m1_arsize", "m0_arburst", "m1_arburst"]
+reason = "every beat is 16 bytes and every burst INCR"
+
+[[allow]]
+what = "constant_output"
+names = ["m0_arlen[4]", "m0_arlen[5]", "m0_arlen[6]", "m0_arlen[7]", "m1_arlen[4]", "m1_arlen[5]", "m1_arlen[6]", "m1_arlen[7]"]
+reason = "a burst has at most 16 beats"
+
+[[allow]]
+what = "constant_output"
+names = ["m0_arid[3]", "m0_arid[4]", "m1_arid[3]", "m1_arid[4]"]
+reason = "the entry field of ARID stays below the eight entries of a slice's miss tracker"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_haddr[0]", "cfg_haddr[1]", "cfg_htrans[0]"]
+reason = "registers are words, and SEQ is served like NONSEQ"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["cross_request", "cross_acknowledge", "cross_core_live"]
+reason = "four-phase handshake between hclk and clk; each level goes through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["cross_word", "cross_write", "cross_wdata"]
+reason = "the hold registers are stable while request is high, and the core half loads them one cycle after its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["cross_rdata"]
+reason = "the read data is stable while acknowledge is high, and the fabric half loads it when its synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous assert, released through two flops on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+modes = ["func"]
+reason = "asynchronous assert, released through two flops on hclk"
