@@ -199,8 +199,8 @@ forced the change.
      - serious
      - A stage-6 hit wins, and a replay that loses holds back the next
        demand lookup for one cycle.
-     - none yet, no bench run keeps a replay waiting under an unbroken hit
-       stream
+     - ``+test=miss_replay`` (four replays under a stream of hits, each
+       within 16 + 4k cycles of the fill)
    * - R3
      - With an input register on the top's side of the AR boundary the hit
        path takes 11 cycles, the whole bound, and leaves no stage for a
@@ -217,3 +217,60 @@ forced the change.
        crossbar queues and the sixteen descriptors with their staging
        words (about 8,300 flops).
      - trial-synthesis cell report
+
+Second review
+-------------
+
+A second reading of the plan against the requirements gave four more cases.
+Each now has a directed test. Three were already handled by the design, and
+the fourth found a fault that is fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A header fetch reads the old header, software rewrites the header
+       and invalidates, and the old fill arrives after the sweep. Installed
+       as valid, it serves every later request for that tile.
+     - serious
+     - Already handled. Every entry in use at the invalidate is stale: it
+       serves only the requests already waiting on it, leaves the match and
+       never installs. Lookups wait for the sweep.
+     - ``+test=commit_traffic`` (old fills held over the invalidate, demand
+       and walker fetches, eight arrival times), the message model
+   * - S2
+     - Two free entries, two requests accepted, and then a walker lookup
+       issued behind them takes an entry that the second request relies on.
+     - serious
+     - Already handled. The walker issues only while the free entries
+       exceed every lookup in flight, accepted requests included, by one.
+       The miss tracker asserts that no allocation finds it full.
+     - ``+test=full_tracker`` (walker and demand misses racing for the last
+       entries, 16 rounds), ``+test=backpressure``, the pipeline model
+   * - S3
+     - With ready registered at the sender, a burst is read twice or lost
+       at the AXI ports, and a third transfer overruns a two-entry skid
+       queue at the slice boundary.
+     - serious
+     - Already handled. ``m*_arready`` and the slice's ``ar_ready`` drive
+       the enable of the sender's output register directly, and the
+       request skid queue has three entries (R1). Every queue asserts that
+       it is never pushed when full.
+     - ``+test=backpressure`` (``m*_arready`` patterns 0101, 0011, long
+       stretches, low in the cycle after each handshake)
+   * - S4
+     - A core reset shorter than an ``hclk`` cycle during an AHB write. The
+       bus did not hang, but a write that was answered with ERROR was
+       performed after the reset, because ``core_live`` rose again before
+       the request reached the core.
+     - serious
+     - Fixed. ``core_live`` rises only after the request has read 0 for 12
+       ``clk`` cycles, which outlasts both synchronizers, and the interface
+       states the response to a reset of any length.
+     - ``+test=core_reset`` (pulses of 0.5 to 2 ns at four phases)

@@ -75,10 +75,10 @@ two-stage synchronizer inside the block. Every other flop has a synchronous
 reset, so the clock must run while its reset is low.
 
 Each reset must stay low for at least 16 cycles of both clocks (40 ns at
-speed). For a core reset this is also what makes AHB-Lite accesses during
-the reset end with ERROR, because the block learns of the core reset in the
-``hclk`` domain through a synchronized flag. For a shorter core reset the
-response of such an access is not specified.
+speed), so that every register is reset. A shorter core reset, such as a
+glitch on ``rst_n``, still ends an AHB-Lite access that waits across it with
+OKAY or ERROR, and an access that gets ERROR has no effect after the reset,
+so the bus never hangs.
 
 The memory network must be reset with the core domain. A core reset forgets
 every fetch in flight and withdraws any pending AR, so no fill for a read

@@ -539,9 +539,12 @@ Core reset (``rst_n``) alone:
   waiting access once the reset has lasted that long. An access sampled 16
   or more ``hclk`` cycles after ``rst_n`` rises completes normally. Between
   the two, either response is allowed. An access that ends with ERROR has
-  no effect that outlasts the reset. The ERROR comes from a flag that
-  crosses into ``hclk`` through a synchronizer, so this holds only for core
-  resets of at least 16 cycles of both clocks.
+  no effect that outlasts the reset.
+* A core reset shorter than the 16 cycles required above, even a pulse of
+  under one ``clk`` cycle, still ends an access that waits during it with
+  OKAY or ERROR within 10 ``hclk`` cycles of ``rst_n`` falling, and an
+  access that ends with ERROR has no effect after the reset. No access
+  waits for ever.
 
 Fabric reset (``hresetn``) alone:
 

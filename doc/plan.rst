@@ -114,11 +114,17 @@ crossing is idle. A reset of either domain alone therefore neither repeats
 nor invents a transfer.
 
 The ``clk`` half keeps a ``core_live`` flag, which the core reset clears and
-which is set once the half has seen the request low. The ``hclk`` half
-synchronizes it and ends an access with ERROR while it reads 0. Because the
-flag passes through a synchronizer, the ERROR is only certain for core
-resets of at least 16 cycles of both clocks, which the integration notes
-make a rule. A transfer that the fabric starts while the ``hclk`` half's
+which is set once the half has seen the request low for 12 ``clk`` cycles in
+a row. The ``hclk`` half synchronizes it and ends an access with ERROR while
+it reads 0. The 12 cycles matter for a core reset shorter than an ``hclk``
+cycle. The ``hclk`` half may then raise its request on the old value of the
+flag, up to three ``hclk`` edges (7.5 ns) after the flag fell, and that
+request needs up to three ``clk`` edges (3.5 ns) to reach the ``clk`` half.
+If the flag had already risen again, the write would be performed and still
+answered with ERROR. Held low for at least 13 cycles (15.3 ns), the flag is
+still 0 when such a request arrives, so the request is never performed and
+the ERROR is true. After a core reset the flag is back about 25 ns after
+``rst_n`` rises, inside the 16 ``hclk`` cycles that the interface gives. A transfer that the fabric starts while the ``hclk`` half's
 synchronized reset is still low (the first two or three edges after
 ``hresetn`` rises) is held in its decode state with HREADYOUT low and served
 once the reset has ended and the crossing is idle.

@@ -4,8 +4,8 @@
 // next cycle and raise acknowledge, with the read data held, until request
 // falls. After our own reset a request that is already high may have been
 // performed before the reset, so we never act on it; core_live stays low
-// until request has been seen low, and the fabric half ends that access
-// with ERROR.
+// until request has been seen low for a while, and the fabric half ends that
+// access with ERROR.
 module saury_ahb_core (
   input  logic        clk,
   input  logic        rst_n,
@@ -29,8 +29,16 @@ module saury_ahb_core (
   input  logic [31:0] access_rdata
 );
 
-  logic request_seen;
-  logic launch;
+  logic       request_seen;
+  logic       launch;
+  logic [3:0] quiet_cycles;
+
+  // The fabric half sees core_live through a synchronizer, so after a short
+  // reset it may still raise request on the old value. We keep core_live low
+  // until request has read 0 for 12 cycles in a row, which outlasts that
+  // synchronizer and our own, so such a request arrives while core_live is
+  // still 0 and is never performed behind the ERROR it gets.
+  localparam logic [3:0] QUIET_CYCLES = 4'd12;
 
   saury_sync u_request_sync (
     .clk(clk),
@@ -42,11 +50,17 @@ module saury_ahb_core (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      quiet_cycles <= 4'd0;
       core_live <= 1'b0;
       access_valid <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
-      core_live <= core_live || !request_seen;
+      if (request_seen) begin
+        quiet_cycles <= 4'd0;
+      end else if (quiet_cycles != QUIET_CYCLES) begin
+        quiet_cycles <= quiet_cycles + 4'd1;
+      end
+      core_live <= core_live || quiet_cycles == QUIET_CYCLES;
       access_valid <= launch;
       if (access_valid) begin
         acknowledge <= 1'b1;

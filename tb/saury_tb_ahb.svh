@@ -12,6 +12,22 @@ static function logic [11:0] control_address(int surface);
   return 12'(16 * surface) + REG_DESC_CTRL;
 endfunction
 
+// hclk edges after the last rise of rst_n, numbered from 1, at the next rising edge (0 in reset).
+// At a rising edge itself it gives that edge, before the count moves on.
+static function int core_edge_ahead();
+  return rst_n ? int'(hclk_edges + 1 - core_rise_mark) : 0;
+endfunction
+
+// Accesses that must complete normally wait until 16 hclk cycles have passed since the last
+// core reset, because one sampled earlier may end with ERROR.
+static task wait_core_settled();
+  while (rst_n && core_edge_ahead() < CORE_SETTLE_EDGES) @(negedge hclk);
+endtask
+
+static function string response_name(int status);
+  return status == AHB_OKAY ? "OKAY" : status == AHB_ERROR ? "ERROR" : "no response";
+endfunction
+
 static function void ahb_idle();
   ahb_hsel = 0;
   ahb_htrans = HTRANS_IDLE;
@@ -25,6 +41,8 @@ static task ahb_transfer(input bit write, input logic [11:0] address, input logi
                          input logic [1:0] transfer = HTRANS_NONSEQ);
   int waited;
   bit core_steady;
+  bit settled;
+  int falls;
   read_data = 0;
   @(negedge hclk);
   if (!hresetn) begin
@@ -32,6 +50,7 @@ static task ahb_transfer(input bit write, input logic [11:0] address, input logi
     return;
   end
   core_steady = rst_n && core_high_edges > 40;
+  falls = core_reset_falls;
   ahb_hsel = 1;
   ahb_htrans = transfer;
   ahb_haddr = address;
@@ -71,12 +90,18 @@ static task ahb_transfer(input bit write, input logic [11:0] address, input logi
   end
   read_data = cfg_hrdata;
   status = cfg_hresp ? AHB_ERROR : AHB_OKAY;
+  ahb_last_end_edge = hclk_edges + 1;
   @(posedge hclk);
   ahb_last_wait = waited;
   ahb_last_end = $realtime;
-  core_steady = core_steady && rst_n && core_high_edges > 40;
-  if (core_steady && transfer[1] && size == HSIZE_WORD && waited > 16)
+  // a pulse on rst_n too short to be sampled at a clk edge still resets the core domain
+  core_steady = core_steady && rst_n && core_high_edges > 40 && core_reset_falls == falls;
+  settled = core_reset_falls == falls && ahb_core_edge >= CORE_SETTLE_EDGES;
+  if ((core_steady || settled) && transfer[1] && size == HSIZE_WORD && waited > AHB_WAIT_LIMIT)
     fail($sformatf("AHB access at %h took %0d hclk cycles", address, waited));
+  if (settled && transfer[1] && size == HSIZE_WORD && status == AHB_ERROR)
+    fail($sformatf("AHB %s at %h sampled at hclk edge %0d after the core reset ended with ERROR",
+                   write ? "write" : "read", address, ahb_core_edge));
 endtask
 
 static function void register_model_reset();
@@ -104,6 +129,7 @@ static task ahb_write(logic [11:0] address, logic [31:0] data);
   word = {address[11:2], 2'b00};
 
   // An invalidate retires every fetch in flight, so the same header may be fetched again at once
+  wait_core_settled();
   if (word == REG_CONTROL && data[0]) invalidate_pending = 1;
   ahb_transfer(1, address, data, HSIZE_WORD, ignored, status);
   if (word == REG_CONTROL && data[0]) begin
@@ -128,6 +154,7 @@ endtask
 
 static task ahb_read(logic [11:0] address, output logic [31:0] data);
   int status;
+  wait_core_settled();
   ahb_transfer(0, address, 0, HSIZE_WORD, data, status);
   if (status != AHB_OKAY)
     fail($sformatf("AHB read of %h ended with %s", address, status == AHB_ERROR ? "ERROR" : "no response"));

@@ -1,5 +1,25 @@
 // Request drivers, AR monitors, fill responders and bus checks
 
+// core reset pulses, including those too short to span a clk edge
+always @(negedge rst_n) begin
+  core_reset_falls++;
+  core_fall_mark = hclk_edges;
+end
+
+always @(posedge rst_n) core_rise_mark = hclk_edges;
+
+always @(posedge hclk) hclk_edges <= hclk_edges + 1;
+
+// top fill_ready outside reset, and the cycles that valids wait
+always @(posedge clk) begin
+  for (int i = 0; i < 2; i++) begin
+    if (ar_valid[i] && !ar_ready[i]) ar_wait_cycles[i]++;
+    if (req_valid[i] && !req_ready[i]) request_wait_cycles[i]++;
+  end
+  if (fill_ready_watch && rst_n && core_high_edges >= 4 && fill_ready != 2'b11)
+    bench::fail($sformatf("fill_ready %b outside reset", fill_ready));
+end
+
 // edge counters
 always @(posedge clk) begin
   cycle <= cycle + 1;
@@ -66,7 +86,21 @@ end
 
 // AR ready
 for (genvar master = 0; master < 2; master++) begin : ar_ready_driver
-  always @(posedge clk) ar_ready[master] <= (ar_ready_percent >= 100) ? 1'b1 : bench::random_percent(ar_ready_percent);
+  always @(posedge clk) begin
+    if (ar_ready_pattern == READY_RANDOM)
+      ar_ready[master] <= (ar_ready_percent >= 100) ? 1'b1 : bench::random_percent(ar_ready_percent);
+    else if (ar_ready_pattern != READY_ON_NEW)
+      ar_ready[master] <= bench::pattern_ready(master, ar_valid[master] && ar_ready[master]);
+  end
+
+  // Low in the first cycle in which each new AR shows, so every AR waits exactly one cycle.
+  // This one follows arvalid within the cycle, as AXI allows.
+  always @(posedge clk) begin
+    if (ar_ready_pattern == READY_ON_NEW) begin
+      #(period_ns * 0.3);
+      ar_ready[master] = !(ar_valid[master] && !ar_waiting[master]);
+    end
+  end
 end
 
 // fill responders
@@ -81,7 +115,7 @@ for (genvar master = 0; master < 2; master++) begin : fill_responder
         bench::fill_taken(master, fill_current[master]);
         fill_busy[master] = 0;
       end
-      if (!fill_busy[master] && !bench::random_percent(fill_stall_percent)) begin
+      if (!fill_busy[master] && !bench::random_percent(fill_stall_percent) && fill_valid_pattern[cycle % 8]) begin
         int pick;
         pick = bench::choose_fill(master);
         if (pick >= 0) begin
@@ -172,17 +206,11 @@ always @(posedge hclk) begin
       ahb_data_phase = 1;
       ahb_data_first = 1;
       ahb_fabric_edge = fabric_high_edges + 1;
-      ahb_core_edge = rst_n ? core_release_edges + 1 : 0;
+      ahb_core_edge = bench::core_edge_ahead();
     end
     fabric_low_edges <= 0;
     fabric_high_edges <= fabric_high_edges + 1;
   end
-end
-
-// hclk edges since the core reset pin rose
-always @(posedge hclk) begin
-  if (!rst_n) core_release_edges <= 0;
-  else core_release_edges <= core_release_edges + 1;
 end
 
 // watchdog

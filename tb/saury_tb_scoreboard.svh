@@ -207,7 +207,7 @@ static function int choose_fill(int master);
     fill_job_t job;
     job = fill_jobs[master][i];
     if (job.injected) return i;
-    if (!fill_hold_all && !fill_hold.exists(job.index) && job.due <= cycle) begin
+    if (!fill_hold_all && (job.unpinned || (!fill_hold.exists(job.index) && !job.pinned)) && job.due <= cycle) begin
       if (!fill_random_order) return i;
       eligible.push_back(i);
     end
@@ -227,7 +227,6 @@ static function fill_job_t complete_fill(fill_job_t job);
     job.resp = 2'b10;
     job.data = 0;
   end else begin
-    job.data = header_now(job.index);
     job.resp = random_percent(fill_exokay_percent) ? 2'b01 : 2'b00;
   end
   return job;
@@ -244,6 +243,7 @@ static function void fill_taken(int master, fill_job_t job);
     if (inflight_index.exists(slice_key(slice, job.index)) && inflight_index[slice_key(slice, job.index)] == job.id[4:0])
       inflight_index.delete(slice_key(slice, job.index));
     fill_cycle[slice_key(slice, job.index)] = cycle;
+    fill_log.push_back({master[0], slice, job.id[4:0], job.index, cycle});
     if (!is_error && model_active) model_install(slice, job.index);
   end
 endfunction
@@ -258,6 +258,28 @@ static function void inject_fill(int master, logic [7:0] id, logic [127:0] data,
   job.data = data;
   job.resp = resp;
   fill_jobs[master].push_back(job);
+endfunction
+
+// Holds the fills of the fetches already issued for a header, whatever fill_hold says later
+static function int pin_fills(logic [35:0] index);
+  int pinned;
+  pinned = 0;
+  for (int master = 0; master < 2; master++)
+    for (int i = 0; i < fill_jobs[master].size(); i++)
+      if (!fill_jobs[master][i].injected && fill_jobs[master][i].index == index) begin
+        fill_jobs[master][i].pinned = 1;
+        pinned++;
+      end
+  return pinned;
+endfunction
+
+static function void unpin_fills(logic [35:0] index);
+  for (int master = 0; master < 2; master++)
+    for (int i = 0; i < fill_jobs[master].size(); i++)
+      if (fill_jobs[master][i].pinned && fill_jobs[master][i].index == index) begin
+        fill_jobs[master][i].pinned = 0;
+        fill_jobs[master][i].unpinned = 1;
+      end
 endfunction
 
 static function bit fills_idle();
@@ -276,6 +298,8 @@ static function void handle_fetch(int master, logic [39:0] address, logic [7:0] 
   key = slice_key(slice, index);
   if (length != 0 || user != 0 || address[3:0] != 0)
     fail($sformatf("m%0d fetch %h has ARLEN %0d ARUSER %h", master, address, length, user));
+  if (int'(id[4:0]) >= TRACKER_ENTRIES)
+    fail($sformatf("m%0d fetch %h names entry %0d of slice %0d, beyond the tracker", master, address, id[4:0], slice));
   if (inflight_entry.exists({slice, id[4:0]}))
     fail($sformatf("m%0d fetch %h reuses entry %0d of slice %0d while in flight", master, address, id[4:0], slice));
   if (inflight_index.exists(key) && !invalidate_pending)
@@ -288,9 +312,11 @@ static function void handle_fetch(int master, logic [39:0] address, logic [7:0] 
   else fetch_count[key] = 1;
   fetch_total++;
   fetch_log.push_back({master[0], slice, id[4:0], index, cycle});
+  // The memory answers with the header as it was when the fetch was issued
   job = '0;
   job.id = id;
   job.index = index;
+  job.data = header_now(index);
   job.due = cycle + fill_delay_minimum + random_below(fill_delay_maximum - fill_delay_minimum + 1);
   fill_jobs[master].push_back(job);
 endfunction

@@ -30,6 +30,7 @@ logic [2:0] model_lru [8][128];
 
 // edge counters
 int unsigned cycle = 0;
+int core_reset_falls = 0;
 int core_low_edges = 0;
 int core_high_edges = 0;
 bit core_reset_done_once = 0;
@@ -100,6 +101,7 @@ typedef struct packed {
 
 burst_record_t burst_log [$];
 fetch_record_t fetch_log [$];
+fetch_record_t fill_log [$];
 int fetch_count [logic [38:0]];
 
 // totals since the last core reset
@@ -149,6 +151,24 @@ logic [27:0] next_tag = 28'h0000100;
 // AR ready
 int ar_ready_percent = 100;
 
+// AR ready patterns, used instead of the percentage when not READY_RANDOM
+localparam int READY_RANDOM = 0;
+localparam int READY_ALTERNATE = 1;
+localparam int READY_PAIRS = 2;
+localparam int READY_LONG_LOW = 3;
+localparam int READY_AFTER_TAKE = 4;
+localparam int READY_ON_NEW = 5;
+localparam int READY_STRETCHES = 6;
+int ar_ready_pattern = READY_RANDOM;
+int ar_ready_phase [2] = '{0, 0};
+
+// cycles in which a valid waited for its ready
+int ar_wait_cycles [2] = '{0, 0};
+int request_wait_cycles [2] = '{0, 0};
+
+// top fill_ready must stay 1 outside reset while this is set
+bit fill_ready_watch = 0;
+
 // fill responders
 typedef struct packed {
   logic [7:0]   id;
@@ -156,6 +176,8 @@ typedef struct packed {
   logic [31:0]  due;
   logic         injected;
   logic         bad_entry;
+  logic         pinned;
+  logic         unpinned;
   logic [127:0] data;
   logic [1:0]   resp;
 } fill_job_t;
@@ -170,6 +192,12 @@ int fill_delay_minimum = 2;
 int fill_delay_maximum = 2;
 int fill_stall_percent = 0;
 int fill_exokay_percent = 0;
+
+// miss-tracker entries of a slice, as specified
+localparam int TRACKER_ENTRIES = 8;
+
+// fill valid held low in cycles whose bit (cycle % 8) of the pattern is 0
+logic [7:0] fill_valid_pattern = 8'hff;
 
 // AR channel checks
 typedef struct packed {
@@ -209,7 +237,20 @@ int fabric_high_edges = 0;
 bit ahb_data_phase = 0;
 bit ahb_data_first = 0;
 bit ahb_error_first = 0;
-int core_release_edges = 0;
+
+// hclk edge counts at the last fall and rise of rst_n, for pulses between two edges too
+int unsigned hclk_edges = 0;
+int unsigned core_fall_mark = 0;
+int unsigned core_rise_mark = 0;
+int unsigned ahb_last_end_edge = 0;
+
+// An access sampled at edge 17 after rst_n rises is the first that comes a whole 16 hclk
+// cycles after the rise, so it is the first that must complete normally.
+localparam int CORE_SETTLE_EDGES = 17;
+
+// a core reset pulse of any length ends a waiting access by this edge after rst_n falls
+localparam int SHORT_RESET_END_EDGES = 10;
+localparam int AHB_WAIT_LIMIT = 16;
 
 // edge at which the last transfer was sampled, counted from the rise of hresetn and of rst_n
 int ahb_fabric_edge = 0;
@@ -233,6 +274,7 @@ localparam int SURFACE_NARROW = 8;
 localparam int SURFACE_FLAT = 9;
 localparam int SURFACE_GRID = 10;
 localparam int SURFACE_CAP = 11;
+localparam int SURFACE_RACE = 12;
 localparam int SURFACE_HUGE = 15;
 
 // cases from the reference model

@@ -46,7 +46,7 @@ static task power_on_reset();
   hresetn_level = 1;
   core_reset_release();
   wait_request_ready();
-  repeat (4) @(posedge hclk);
+  wait_core_settled();
 endtask
 
 // surfaces
@@ -607,7 +607,139 @@ static task test_backpressure();
     wait_sent(30000);
   end
   ar_ready_percent = 100;
+  wait_sent(30000);
+  wait_idle(32, 8000, "the random phases");
+  ready_patterns();
   check_counters("backpressure");
+endtask
+
+// Ready patterns of the AXI masters
+static function bit pattern_ready(int master, bit taken);
+  int step;
+  step = ar_ready_phase[master];
+  ar_ready_phase[master] = step + 1;
+  case (ar_ready_pattern)
+    READY_ALTERNATE: return step[0] ^ master[0];
+    READY_PAIRS: return step[1] ^ master[0];
+    READY_LONG_LOW: return (step % 24) >= 20 - 5 * master;
+    READY_AFTER_TAKE: return !taken;
+    READY_STRETCHES: return (step % (11 + master)) >= 3 + (step / 11) % 4;
+    default: return 1;
+  endcase
+endfunction
+
+// All-hit and all-miss streams under ready patterns of the AXI masters, with the request
+// and fill valids in patterns of their own. Hits of one port to one slice keep their
+// order, and so do its misses, each on its own header.
+static task ready_patterns();
+  int patterns [6];
+  int tile_x [8][4];
+  int tile_y [8][4];
+  bit warm_set [logic [9:0]];
+  int fresh_row;
+  fill_delay_minimum = 2;
+  fill_delay_maximum = 6;
+  fill_stall_percent = 0;
+  write_prefetch(0);
+  patterns = '{READY_ALTERNATE, READY_PAIRS, READY_LONG_LOW, READY_AFTER_TAKE, READY_ON_NEW, READY_STRETCHES};
+
+  // four cached headers a slice, each in a set of its own
+  for (int slice = 0; slice < 8; slice++)
+    for (int k = 0; k < 4; k++) begin
+      tile_y[slice][k] = 4 * k + random_below(4);
+      tile_x[slice][k] = (slice ^ tile_y[slice][k]) % 8 + 8 * random_below(8);
+      warm_set[{3'(slice), set_of_index(index_of(SURFACE_PLAIN, tile_x[slice][k], tile_y[slice][k]))}] = 1;
+      send(k % 2, tile_request(SURFACE_PLAIN, tile_x[slice][k], tile_y[slice][k]));
+    end
+  wait_sent();
+  wait_idle(24, 4000, "the ready pattern warm-up");
+
+  fresh_row = 16;
+  fill_ready_watch = 1;
+  foreach (patterns[p]) begin
+    request_t sent [$];
+    int group [logic [27:0]];
+    int order [logic [27:0]];
+    int last_order [32];
+    bit used [logic [38:0]];
+    int rotation;
+    int mark;
+    int start;
+    int ar_waits [2];
+    int request_waits [2];
+    mark = burst_log.size();
+    rotation = random_below(8);
+
+    // Master 0's four slices for the merge under stretches, one or two slices of each master
+    // otherwise, so that their queues fill and the request ports stall too
+    for (int i = 0; i < 128; i++) begin
+      logic [2:0] slice;
+      request_t request;
+      bit miss;
+      int gap;
+      if (patterns[p] == READY_STRETCHES) slice = slice_of_position(0, 2'((i / 2) % 4));
+      else if (patterns[p] == READY_ALTERNATE) slice = slice_of_position((i / 2) % 2, 2'(rotation));
+      else slice = slice_of_position((i / 2) % 2, 2'(rotation + (i / 4) % 2));
+      miss = (i % 7 == 3);
+      if (miss) begin
+        int x;
+        int y;
+        logic [35:0] index;
+        do begin
+          y = fresh_row;
+          fresh_row = (fresh_row == 63) ? 16 : fresh_row + 1;
+          x = int'(slice ^ 3'(y)) + 8 * random_below(128);
+          index = index_of(SURFACE_WIDE, x, y);
+        end while (warm_set.exists({slice, set_of_index(index)}) || fetch_count.exists(slice_key(slice, index)) ||
+                   used.exists(slice_key(slice, index)));
+        used[slice_key(slice, index)] = 1;
+        request = tile_request(SURFACE_WIDE, x, y);
+      end else begin
+        request = tile_request(SURFACE_PLAIN, tile_x[slice][i % 4], tile_y[slice][i % 4]);
+      end
+      // port 0 in the valid pattern, port 1 back to back
+      case (patterns[p])
+        READY_ALTERNATE: gap = (i % 2 == 0) ? 1 : 0;
+        READY_PAIRS: gap = (i % 8 == 4) ? 2 : 0;
+        default: gap = (i % 16 == 14) ? 3 : 0;
+      endcase
+      sent.push_back(request);
+      group[request.tag] = 16 * (i % 2) + 2 * int'(slice) + int'(miss);
+      order[request.tag] = i;
+      send(i % 2, request, gap);
+    end
+    case (patterns[p])
+      READY_ALTERNATE: fill_valid_pattern = 8'b0101_0101;
+      READY_PAIRS: fill_valid_pattern = 8'b0011_0011;
+      READY_LONG_LOW: fill_valid_pattern = 8'b0000_0011;
+      default: fill_valid_pattern = 8'hff;
+    endcase
+    ar_waits = ar_wait_cycles;
+    request_waits = request_wait_cycles;
+    start = cycle;
+    ar_ready_pattern = patterns[p];
+    wait_sent();
+    wait_idle(32, 8000, $sformatf("ready pattern %0d", patterns[p]));
+    ar_ready_pattern = READY_RANDOM;
+    fill_valid_pattern = 8'hff;
+    $display("ready pattern %0d: %0d cycles, %0d bursts, AR waits %0d and %0d cycles, requests wait %0d and %0d cycles",
+             patterns[p], cycle - start, burst_log.size() - mark, ar_wait_cycles[0] - ar_waits[0], ar_wait_cycles[1] - ar_waits[1],
+             request_wait_cycles[0] - request_waits[0], request_wait_cycles[1] - request_waits[1]);
+
+    expect_served(sent, $sformatf("ready pattern %0d", patterns[p]));
+    foreach (last_order[g]) last_order[g] = -1;
+    for (int i = mark; i < burst_log.size(); i++) begin
+      logic [27:0] tag;
+      tag = burst_log[i].tag;
+      if (group.exists(tag)) begin
+        if (order[tag] < last_order[group[tag]])
+          fail($sformatf("ready pattern %0d: tag %h (request %0d) passed request %0d of its port and slice", patterns[p], tag,
+                         order[tag], last_order[group[tag]]));
+        last_order[group[tag]] = order[tag];
+      end
+    end
+  end
+  fill_ready_watch = 0;
 endtask
 
 // error fills on demand and walker fetches, bad lengths and bad ids
@@ -880,7 +1012,186 @@ static task test_commit_traffic();
     for (int k = 0; k < 8; k++)
       expect_fetch_count(fetch_mark, 3'(slice), index_of(SURFACE_PLAIN, slice ^ k, 8 + k), 2,
                          "a request after an invalidate with its fetch in flight");
+  invalidate_against_old_fills();
   check_counters("commit_traffic");
+endtask
+
+static function string cycle_list(int values [$]);
+  string text;
+  text = "";
+  foreach (values[i]) text = {text, (i == 0) ? "" : " ", $sformatf("%0d", values[i])};
+  return text;
+endfunction
+
+// waits until a header has been fetched a number of times since a mark
+static task wait_header_fetches(int mark, logic [2:0] slice, logic [35:0] index, int count, int limit = 2000);
+  int waited;
+  waited = 0;
+  while (fetches_since(mark, slice, index) < count) begin
+    @(posedge clk);
+    waited++;
+    if (waited > limit) begin
+      fail($sformatf("timed out waiting for fetch %0d of header %h in slice %0d", count, {index, 4'h0}, slice));
+      finish_bench();
+    end
+  end
+endtask
+
+static task wait_invalidate_done();
+  logic [31:0] data;
+  int polls;
+  polls = 0;
+  ahb_read(REG_CONTROL, data);
+  while (data != 0) begin
+    ahb_read(REG_CONTROL, data);
+    polls++;
+    if (polls > 200) begin
+      fail("INVALIDATE never returned to 0");
+      return;
+    end
+  end
+endtask
+
+// Rewritten headers whose old fill is still held at the invalidate. The memory answers a
+// fetch with the header as it was at the fetch, so the old data arrive after the invalidate.
+// Every slice takes part in each of two invalidates. In the first, slices 0 to 3 hold a
+// demand fetch and slices 4 to 7 a walker fetch, and the old fill is let go at the start of
+// the sweep, while the later request waits on its own new fetch, after that new header is
+// installed, or some cycles into the sweep. In the second, the old fill is let go in a
+// different cycle of the CONTROL write itself for each slice.
+static task invalidate_against_old_fills();
+  write_prefetch(2);
+  for (int group = 0; group < 2; group++) begin
+    bit walker [8];
+    int release_point [8];
+    int tile_x [8];
+    int tile_y [8];
+    logic [35:0] index [8];
+    request_t late [8];
+    request_t later [8];
+    int fetch_mark;
+    int fill_mark;
+    int invalidate_end;
+    wait_invalidate_done();
+
+    // the old headers and their held fetches
+    fetch_mark = fetch_log.size();
+    for (int slice = 0; slice < 8; slice++) begin
+      walker[slice] = (group == 0) ? slice >= 4 : slice % 2 == 1;
+      release_point[slice] = (group == 0) ? slice % 4 : 4;
+      tile_y[slice] = (group == 0) ? 12 + slice % 4 : 8 + slice % 4;
+      tile_x[slice] = (slice ^ tile_y[slice]) % 8 + ((group == 0) ? (walker[slice] ? 24 : 40) : 56);
+      index[slice] = index_of(SURFACE_PLAIN, tile_x[slice], tile_y[slice]);
+      header_override[index[slice]] = header_with_lengths(32'h0A00_0000 + 32'(8 * group + slice), 5'd6);
+      fill_hold[index[slice]] = 1;
+      if (walker[slice]) send(slice % 2, tile_request(SURFACE_PLAIN, tile_x[slice] - 8, tile_y[slice]));
+      if (walker[slice] && release_point[slice] == 2) wait_header_fetches(fetch_mark, 3'(slice), index[slice], 1);
+
+      // a demand request that misses, or joins the walker fetch, before the invalidate
+      if (!walker[slice] || release_point[slice] == 2)
+        send(slice % 2, make_request(SURFACE_PLAIN, tile_x[slice], tile_y[slice], 8'h20, 8'h9f));
+    end
+    for (int slice = 0; slice < 8; slice++) wait_header_fetches(fetch_mark, 3'(slice), index[slice], 1);
+    wait_cycles(30);
+    for (int slice = 0; slice < 8; slice++) begin
+      if (pin_fills(index[slice]) != 1) fail($sformatf("stale fill, slice %0d: the old fetch was not waiting for its fill", slice));
+      header_override[index[slice]] = header_with_lengths(32'h0B00_0000 + 32'(8 * group + slice), 5'd11);
+    end
+
+    // software has rewritten the headers and invalidates
+    fill_mark = fill_log.size();
+    if (group == 1) begin
+      fork
+        ahb_write(REG_CONTROL, 1);
+        for (int slice = 0; slice < 8; slice++)
+          fork
+            automatic int own = slice;
+            begin
+              wait_cycles(2 * own + 2);
+              unpin_fills(index[own]);
+            end
+          join_none
+      join
+    end else begin
+      ahb_write(REG_CONTROL, 1);
+    end
+    invalidate_end = cycle;
+    for (int slice = 0; slice < 8; slice++) begin
+      late[slice] = make_request(SURFACE_PLAIN, tile_x[slice], tile_y[slice], 8'h20, 8'h9f);
+      send(1 - slice % 2, late[slice]);
+    end
+
+    for (int slice = 0; slice < 8; slice++)
+      fork
+        automatic int own = slice;
+        release_stale_fill(own, index[own], release_point[own], fetch_mark, late[own].tag);
+      join_none
+    wait fork;
+    wait_idle(24, 4000, "requests after an invalidate with stale fills");
+
+    // the new headers stay cached, and the stale fills have installed nothing
+    for (int slice = 0; slice < 8; slice++) begin
+      later[slice] = make_request(SURFACE_PLAIN, tile_x[slice], tile_y[slice], 8'h00, 8'h5f);
+      send(slice % 2, later[slice]);
+    end
+    wait_sent();
+    wait_idle(24, 4000, "hits after an invalidate with stale fills");
+    for (int slice = 0; slice < 8; slice++) begin
+      int fills [$];
+      int events [$];
+      string kind;
+      expect_fetch_count(fetch_mark, 3'(slice), index[slice], 2, $sformatf("stale fill, slice %0d", slice));
+      if (!expectation.exists(late[slice].tag) || !expectation[late[slice].tag].seen || !expectation[later[slice].tag].seen)
+        fail($sformatf("stale fill, slice %0d: no burst for tag %h or %h", slice, late[slice].tag, later[slice].tag));
+      for (int i = fill_mark; i < fill_log.size(); i++)
+        if (fill_log[i].slice == slice && fill_log[i].index == index[slice]) fills.push_back(int'(fill_log[i].cycle) - invalidate_end);
+      for (int i = fetch_mark; i < fetch_log.size(); i++)
+        if (fetch_log[i].slice == slice && fetch_log[i].index == index[slice] && int'(fetch_log[i].cycle) > invalidate_end)
+          events.push_back(int'(fetch_log[i].cycle) - invalidate_end);
+      for (int i = 0; i < burst_log.size(); i++)
+        if (burst_log[i].tag == late[slice].tag) events.push_back(int'(burst_log[i].cycle) - invalidate_end);
+      kind = walker[slice] ? "walker" : "demand";
+      $display("stale fill, invalidate %0d slice %0d (%s fetch), cycles after the CONTROL write: fills %s, new fetch and late burst %s",
+               group, slice, kind, cycle_list(fills), cycle_list(events));
+    end
+  end
+  write_prefetch(0);
+endtask
+
+// Lets the old fill of one slice go at its release point, and holds the new fetch meanwhile
+static task release_stale_fill(int slice, logic [35:0] index, int release_point, int fetch_mark, logic [27:0] late_tag);
+  case (release_point)
+    0: begin
+      unpin_fills(index);
+      wait_header_fetches(fetch_mark, 3'(slice), index, 2);
+      wait_cycles(20);
+    end
+    1: begin
+      wait_header_fetches(fetch_mark, 3'(slice), index, 2);
+      unpin_fills(index);
+      wait_cycles(30);
+    end
+    2: begin
+      wait_header_fetches(fetch_mark, 3'(slice), index, 2);
+      fill_hold.delete(index);
+      wait_cycles(40);
+      unpin_fills(index);
+      wait_cycles(30);
+    end
+    3: begin
+      wait_cycles(60);
+      unpin_fills(index);
+      wait_header_fetches(fetch_mark, 3'(slice), index, 2);
+      wait_cycles(20);
+    end
+    default: begin
+      wait_header_fetches(fetch_mark, 3'(slice), index, 2);
+      wait_cycles(20);
+    end
+  endcase
+  if (release_point != 2 && expectation.exists(late_tag) && expectation[late_tag].seen)
+    fail($sformatf("stale fill, slice %0d: tag %h had its burst before its own fetch was filled", slice, late_tag));
+  fill_hold.delete(index);
 endtask
 
 // core reset alone in mid-traffic, with an AHB write in flight
@@ -934,6 +1245,7 @@ static task test_core_reset();
     end
   join
   if (ahb_core_edge != 1) fail($sformatf("the first AHB write was sampled at hclk edge %0d after the core reset", ahb_core_edge));
+  $display("AHB write sampled at hclk edge 1 after the core reset: %s", response_name(first_status));
   if (first_status == AHB_OKAY) model_base_low[9] = 32'h1234_5670;
   else if (first_status != AHB_ERROR) fail("the AHB write after the core reset did not end");
   wait_sent();
@@ -969,6 +1281,135 @@ static task test_core_reset();
   background_traffic(100, SURFACE_PLAIN, SURFACE_PLAIN, 64, 16);
   wait_sent();
   check_counters("after a test-mode reset");
+  short_core_resets();
+endtask
+
+// Core reset pulses far below the specified minimum length, while an AHB access crosses to
+// the core domain. The access may end with OKAY or ERROR but must end soon after the fall,
+// an ERROR leaves no trace after the reset, and an OKAY read returns the old or the reset
+// value. Accesses just after the pulse may also get ERROR, and later ones must not.
+static task short_core_resets();
+  real widths [3];
+  real phases [4];
+  int responses [3];
+  int follow_responses [3];
+  widths = '{1.0, 0.5, 2.0};
+  phases = '{0.1, 0.4, 0.65, 0.9};
+  responses = '{0, 0, 0};
+  follow_responses = '{0, 0, 0};
+
+  // 1 ns in each data-phase cycle, 0.5 ns and 2 ns in every other one
+  for (int w = 0; w < 3; w++)
+    for (int cycle_in_phase = (w == 2) ? 1 : 0; cycle_in_phase < 6; cycle_in_phase += (w == 0) ? 1 : 2) begin
+      logic [11:0] address;
+      logic [31:0] original;
+      logic [31:0] value;
+      logic [31:0] follow;
+      logic [31:0] data;
+      logic [31:0] neighbour;
+      logic [31:0] expected;
+      int status;
+      int neighbour_status;
+      int follow_status;
+      int end_edge;
+      bit write;
+      bit pulsed;
+      string kind;
+      address = base_low_address(7);
+      write = (w + cycle_in_phase / ((w == 0) ? 1 : 2)) % 2 == 0;
+      original = {4'(w + 1), 4'(cycle_in_phase), 20'h5a5a5, 4'h0};
+      value = original ^ 32'h0ff0_0ff0;
+      follow = {8'(w), 8'(cycle_in_phase), 16'h0012};
+      ahb_write(address, original);
+      neighbour = model_base_high[8];
+      pulsed = 0;
+      fork
+        ahb_transfer(write, address, value, HSIZE_WORD, data, status);
+        begin
+          // the monitor has closed the previous access by the falling edge
+          @(negedge hclk);
+          wait (ahb_data_phase == 1);
+          repeat (cycle_in_phase) @(posedge hclk);
+          @(posedge clk);
+          #(period_ns * phases[(cycle_in_phase + 2 * w) % 4]);
+          if (ahb_data_phase && !cfg_hreadyout) begin
+            pulsed = 1;
+            rst_n_level = 0;
+            core_reset_fall = $realtime;
+            scoreboard_core_reset();
+            register_model_reset();
+            #(widths[w]);
+            rst_n_level = 1;
+          end
+        end
+      join
+      kind = write ? "write" : "read";
+      if (status == AHB_ABORTED || ahb_last_wait > 40) begin
+        fail($sformatf("AHB %s cut by a %0.1f ns core reset did not end within 40 hclk cycles", kind, widths[w]));
+        finish_bench();
+      end
+      end_edge = int'(ahb_last_end_edge - core_fall_mark);
+      if (pulsed && end_edge > SHORT_RESET_END_EDGES)
+        fail($sformatf("AHB %s cut by a %0.1f ns core reset ended at hclk edge %0d after rst_n fell, expected by edge %0d",
+                       kind, widths[w], end_edge, SHORT_RESET_END_EDGES));
+      if (status == AHB_OKAY && !write && pulsed && data != original && data != 0)
+        fail($sformatf("AHB read cut by a %0.1f ns core reset returned %h, expected %h or 0", widths[w], data, original));
+      if (pulsed) responses[status]++;
+      $display("%0.1f ns core reset in data-phase cycle %0d of a %s: %s after %0d hclk cycles%s", widths[w],
+               cycle_in_phase + 1, kind, response_name(status), ahb_last_wait,
+               pulsed ? $sformatf(", edge %0d after the fall", end_edge) : " (the access ended before the pulse)");
+
+      // straight after, then once the core domain has surely left reset
+      ahb_transfer(0, base_high_address(8), 0, HSIZE_WORD, data, neighbour_status);
+      if (neighbour_status == AHB_ABORTED || ahb_last_wait > AHB_WAIT_LIMIT) begin
+        fail($sformatf("AHB read after a %0.1f ns core reset did not end within %0d hclk cycles", widths[w],
+                       AHB_WAIT_LIMIT));
+        finish_bench();
+      end
+      if (neighbour_status == AHB_OKAY && data != (pulsed ? 0 : neighbour))
+        fail($sformatf("DESC_BASE_HI(8) read %h straight after a %0.1f ns core reset, expected %h", data, widths[w],
+                       pulsed ? 0 : neighbour));
+      ahb_transfer(1, base_high_address(7), follow, HSIZE_WORD, data, follow_status);
+      if (follow_status == AHB_ABORTED || ahb_last_wait > AHB_WAIT_LIMIT) begin
+        fail($sformatf("AHB write after a %0.1f ns core reset did not end within %0d hclk cycles", widths[w],
+                       AHB_WAIT_LIMIT));
+        finish_bench();
+      end
+      follow_responses[neighbour_status]++;
+      follow_responses[follow_status]++;
+      repeat (18) @(posedge hclk);
+
+      // An access that got ERROR leaves the register as the reset left it, which the model
+      // holds: the reset value after a pulse, else the old value. An OKAY write cut by a
+      // pulse may land before the reset clears it or after.
+      ahb_read(address, data);
+      expected = model_base_low[7];
+      if (write && status == AHB_OKAY && !(pulsed && data == expected)) expected = value;
+      if (data != expected)
+        fail($sformatf("DESC_BASE_LO(7) read %h after a %s that ended with %s%s, expected %h", data, kind,
+                       response_name(status), pulsed ? $sformatf(" across a %0.1f ns core reset", widths[w]) : "",
+                       expected));
+      if (pulsed && write) $display("  DESC_BASE_LO(7) then reads %h (written %h)", data, value);
+      model_base_low[7] = data;
+      ahb_read(base_high_address(7), data);
+      if (follow_status == AHB_OKAY && data != follow)
+        fail($sformatf("DESC_BASE_HI(7) read %h after an OKAY write of %h that followed a core reset", data, follow));
+      if (follow_status == AHB_ERROR && data != model_base_high[7])
+        fail($sformatf("DESC_BASE_HI(7) read %h after a write of %h that followed a core reset and ended with ERROR, expected %h",
+                       data, follow, model_base_high[7]));
+      model_base_high[7] = data;
+      ahb_write(base_high_address(8), ~follow & 32'hffff_00ff);
+      ahb_check(base_high_address(8), ~follow & 32'hffff_00ff, "DESC_BASE_HI(8) after a short core reset");
+    end
+  $display("short core resets: %0d accesses ended with OKAY and %0d with ERROR", responses[AHB_OKAY], responses[AHB_ERROR]);
+  $display("accesses that followed them: %0d ended with OKAY and %0d with ERROR", follow_responses[AHB_OKAY],
+           follow_responses[AHB_ERROR]);
+
+  // traffic again
+  commit_descriptor(SURFACE_PLAIN, plain_surface());
+  background_traffic(60, SURFACE_PLAIN, SURFACE_PLAIN, 64, 16);
+  wait_sent();
+  check_counters("after short core resets");
 endtask
 
 // fabric reset alone in mid-traffic, with a commit in flight
@@ -1266,7 +1707,106 @@ static task test_full_tracker();
   per_slice_tracker();
   per_slice_walker_cap();
   per_slice_stalled_hits();
+  walker_against_requests();
   check_counters("full_tracker");
+endtask
+
+// fails for each request of a list that has not ended in its burst, empty count or drop
+static function void expect_served(request_t requests [$], string what);
+  foreach (requests[i]) begin
+    logic [27:0] tag;
+    tag = requests[i].tag;
+    if (!expectation.exists(tag)) fail($sformatf("%s: tag %h was never taken", what, tag));
+    else if (!expectation[tag].seen && !expectation[tag].allow_drop && !expectation[tag].allow_empty)
+      fail($sformatf("%s: no burst for tag %h (port %0d, slice %0d)", what, tag, expectation[tag].port, expectation[tag].slice));
+  end
+endfunction
+
+// Walker lookups against accepted requests for the last free entries. With every fill held
+// and the walker free to take its four entries, a slice gets some demand misses, one more
+// demand request that restarts the walker, and after an offset a back-to-back stream of
+// misses on both ports, two of them on tiles of the walk and one dropped at decode.
+static task walker_against_requests();
+  int offsets [16];
+  offsets = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 14, 16, 18};
+  commit_descriptor(SURFACE_RACE, make_descriptor(36'h0_0900_0000, 1024, 1024));
+  write_prefetch(15);
+  for (int round = 0; round < 16; round++) begin
+    logic [2:0] slice;
+    int head;
+    int gap;
+    int row;
+    int first_x;
+    int first_y;
+    int fetch_mark;
+    int outstanding;
+    request_t first;
+    request_t sent [$];
+    logic [35:0] demand_index [$];
+    slice = 3'(round % 8);
+    head = round % 4;
+    gap = round % 3;
+    fill_hold_all = 1;
+    fetch_mark = fetch_log.size();
+
+    // misses already waiting
+    for (int i = 0; i < head; i++) begin
+      row = 16 * round + i;
+      sent.push_back(tile_request(SURFACE_RACE, int'(slice ^ 3'(row)) + 64, row));
+      demand_index.push_back(index_of(SURFACE_RACE, int'(slice ^ 3'(row)) + 64, row));
+      send(i % 2, sent[$]);
+    end
+    if (head > 0) wait_cycles(12);
+
+    // the request that restarts the walker, then the stream after the offset
+    first_y = 16 * round + 4;
+    first_x = int'(slice ^ 3'(first_y)) + 64;
+    first = tile_request(SURFACE_RACE, first_x, first_y);
+    sent.push_back(first);
+    demand_index.push_back(index_of(SURFACE_RACE, first_x, first_y));
+    send(round % 2, first);
+    while (!expectation.exists(first.tag)) @(posedge clk);
+    wait_cycles(offsets[round]);
+    for (int i = 0; i < 10; i++) begin
+      request_t request;
+      if (i == 3 || i == 6) begin
+        request = tile_request(SURFACE_RACE, first_x + (i == 3 ? 8 : 16), first_y);
+      end else if (i == 8) begin
+        request = make_request(SURFACE_RACE, first_x, first_y + 11, 8'h41, 8'h40);
+      end else begin
+        row = 16 * round + 5 + i;
+        request = tile_request(SURFACE_RACE, int'(slice ^ 3'(row)) + 64 + 8 * (i % 3), row);
+        demand_index.push_back(index_of(SURFACE_RACE, int'(slice ^ 3'(row)) + 64 + 8 * (i % 3), row));
+      end
+      sent.push_back(request);
+      send(i % 2, request, gap);
+    end
+
+    // the tracker is full: exactly its entries are fetched
+    wait_stalled(60, 3000);
+    outstanding = 0;
+    for (int i = fetch_mark; i < fetch_log.size(); i++)
+      if (fetch_log[i].slice == slice) outstanding++;
+    begin
+      int demand_fetches;
+      demand_fetches = 0;
+      for (int i = fetch_mark; i < fetch_log.size(); i++)
+        foreach (demand_index[k])
+          if (fetch_log[i].index == demand_index[k]) demand_fetches++;
+      $display("walker race round %0d (slice %0d, %0d waiting, offset %0d, gap %0d): fetches of %0d demand headers and %0d walk tiles",
+               round, slice, head, offsets[round], gap, demand_fetches, outstanding - demand_fetches);
+    end
+    if (outstanding != TRACKER_ENTRIES || fetch_log.size() - fetch_mark != outstanding)
+      fail($sformatf("walker race round %0d (slice %0d, offset %0d): %0d fetches with every fill held, expected %0d",
+                     round, slice, offsets[round], fetch_log.size() - fetch_mark, TRACKER_ENTRIES));
+    fill_hold_all = 0;
+    wait_sent();
+    wait_idle(24, 8000, "the walker race");
+    expect_served(sent, $sformatf("walker race round %0d", round));
+    foreach (demand_index[i])
+      expect_fetch_count(fetch_mark, slice, demand_index[i], 1, $sformatf("walker race round %0d", round));
+  end
+  write_prefetch(0);
 endtask
 
 // Every slice: the tracker holds exactly MISS_ENTRIES fetches, entries 0 to 7, and again
