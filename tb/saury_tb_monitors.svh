@@ -180,9 +180,11 @@ always @(posedge clk) begin
 end
 
 // AHB-Lite bus checks
+// The power-up reset is judged from its fourth edge on, because the slave's history of
+// transfers sampled during reset release starts unknown and takes three edges to clear.
 always @(posedge hclk) begin
   if (!hresetn) begin
-    if (fabric_low_edges >= 2) begin
+    if (fabric_low_edges >= (fabric_power_up ? 3 : 2)) begin
       if (!cfg_hreadyout || cfg_hresp || cfg_hrdata != 0)
         bench::fail($sformatf("AHB outputs during fabric reset: hreadyout %b hresp %b hrdata %h", cfg_hreadyout,
                        cfg_hresp, cfg_hrdata));
@@ -210,6 +212,7 @@ always @(posedge hclk) begin
     end
     fabric_low_edges <= 0;
     fabric_high_edges <= fabric_high_edges + 1;
+    fabric_power_up <= 0;
   end
 end
 

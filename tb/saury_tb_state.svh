@@ -234,6 +234,7 @@ realtime ahb_last_end = 0;
 // bus monitor
 int fabric_low_edges = 0;
 int fabric_high_edges = 0;
+bit fabric_power_up = 1;
 bit ahb_data_phase = 0;
 bit ahb_data_first = 0;
 bit ahb_error_first = 0;
