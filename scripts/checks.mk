@@ -1,22 +1,138 @@
 # Project checks beside the sign-off command, included by the Makefile
+# No target here has a stage of the flow as a prerequisite, so a check never
+# starts a run. Each script fails on a missing input instead.
 
-OWN_CHECKS := build/own_checks
+OWN_CHECKS := build/checks
+CHECK_OPENROAD := openroad -no_init -no_splash -exit -threads 2
 
 # The placed databases unless others are given, such as the final ones
 SLICE_CHECK_ODB ?= $(SLICE)/3_place.odb
 TOP_CHECK_ODB ?= $(TOP)/3_place.odb
+SLICE_FINAL_ODB ?= $(or $(SLICE_FINAL),$(SLICE)/6_final).odb
+TOP_FINAL_ODB ?= $(TOP)/6_final.odb
 
-.PHONY: xcheck scan-shift cell-shares
+# Each routed database has its SPEF beside it. {vt} is the corner in lower case.
+SLICE_CHECK_SPEF ?= $(basename $(SLICE_CHECK_ODB)).spef
+TOP_CHECK_SPEF ?= $(basename $(TOP_CHECK_ODB)).spef
+TOP_CHECK_SLICE_LIB ?= $(SLICE_VIEWS)/saury_slice_{vt}.lib
+
+# Flat timing reads what a full sign-off run writes for each level. {corner}
+# is SS, FF or TT, and FLAT_TOP_SPEF=none times the top without parasitics.
+FLAT_SLICE_OUT ?= build/signoff/saury_slice
+FLAT_TOP_OUT ?= build/signoff/saury_top
+FLAT_SLICE_NETLIST ?= $(FLAT_SLICE_OUT)/layout/final.v
+FLAT_TOP_NETLIST ?= $(FLAT_TOP_OUT)/layout/final.v
+FLAT_SLICE_SPEF ?= $(FLAT_SLICE_OUT)/parasitics/{corner}.spef
+FLAT_TOP_SPEF ?= $(FLAT_TOP_OUT)/parasitics/{corner}.spef
+FLAT_CORNERS ?= SS FF
+FLAT_MODES ?= func shift
+FLAT_JOBS ?= 2
+
+.PHONY: xcheck scan-shift cell-shares flat-timing clock-report check-withdrawn-all slice-layout-checks \
+  own-checks check-cases
 
 xcheck:
 	scripts/xcheck.sh $(OWN_CHECKS)/xcheck
 
 # Chains 0 to 15 pass through the slices, so the top's run reads the slice's
 # netlist as well.
-scan-shift: $(SLICE_CHECK_ODB) $(TOP_CHECK_ODB) | $(PLATFORM_STAMP)
+scan-shift:
 	scripts/scan_shift.sh $(OWN_CHECKS)/scan_shift/saury_slice $(SLICE_CHECK_ODB)
 	scripts/scan_shift.sh $(OWN_CHECKS)/scan_shift/saury_top $(TOP_CHECK_ODB) $(SLICE_CHECK_ODB)
 
-cell-shares: $(SLICE_CHECK_ODB) $(TOP_CHECK_ODB)
+cell-shares:
 	scripts/cell_report.sh $(SLICE_CHECK_ODB) $(OWN_CHECKS)/cell_report/saury_slice.log
 	scripts/cell_report.sh $(TOP_CHECK_ODB) $(OWN_CHECKS)/cell_report/saury_top.log
+
+flat-timing:
+	FLAT_SLICE_NETLIST='$(FLAT_SLICE_NETLIST)' FLAT_TOP_NETLIST='$(FLAT_TOP_NETLIST)' \
+	FLAT_SLICE_SPEF='$(FLAT_SLICE_SPEF)' FLAT_TOP_SPEF='$(FLAT_TOP_SPEF)' \
+	FLAT_CORNERS='$(FLAT_CORNERS)' FLAT_MODES='$(FLAT_MODES)' FLAT_JOBS=$(FLAT_JOBS) \
+	  scripts/flat_timing.sh $(OWN_CHECKS)/flat_timing
+
+clock-report:
+	scripts/clock_report.sh $(OWN_CHECKS)/clock_report $(SLICE_CHECK_ODB) '$(SLICE_CHECK_SPEF)' $(SLICE_FUNC_SDC)
+	scripts/clock_report.sh $(OWN_CHECKS)/clock_report $(TOP_CHECK_ODB) '$(TOP_CHECK_SPEF)' $(TOP_FUNC_SDC) \
+	  '$(TOP_CHECK_SLICE_LIB)'
+
+# Every netlist, database, view and report of both levels, and the sign-off
+# layouts where they exist
+check-withdrawn-all:
+	scripts/check_withdrawn.sh $(PLATFORM_DIR) $(SLICE) $(TOP) \
+	  $(wildcard $(FLAT_SLICE_OUT)/layout $(FLAT_TOP_OUT)/layout)
+
+# Floorplan, scan and placement targets of the slice on any of its databases.
+# THREADS holds the flow settings that these scripts source to two threads.
+slice-layout-checks:
+	mkdir -p $(OWN_CHECKS)/slice_layout
+	failed=0; \
+	THREADS=2 ODB_IN=$(SLICE_CHECK_ODB) $(CHECK_OPENROAD) scripts/check_floorplan.tcl \
+	  > $(OWN_CHECKS)/slice_layout/check_floorplan.log 2>&1 || failed=1; \
+	grep -E '^(check_floorplan: |Error)' $(OWN_CHECKS)/slice_layout/check_floorplan.log || failed=1; \
+	for mode in func shift; do \
+	  THREADS=2 MODE=$$mode ODB_IN=$(SLICE_CHECK_ODB) $(CHECK_OPENROAD) flow/slice/check_place.tcl \
+	    > $(OWN_CHECKS)/slice_layout/check_place_$$mode.log 2>&1 || failed=1; \
+	  grep -E '^(check_place: |FAIL |Error)' $(OWN_CHECKS)/slice_layout/check_place_$$mode.log || failed=1; \
+	done; \
+	exit $$failed
+
+# All of the above on the final databases of both levels, one line each in
+# build/checks/summary.txt. Every check runs even after one has failed.
+OWN_CHECK_TARGETS := slice-layout-checks cell-shares check-withdrawn-all clock-report flat-timing xcheck scan-shift
+
+own-checks:
+	mkdir -p $(OWN_CHECKS)
+	rm -rf $(OWN_CHECKS)/clock_report $(OWN_CHECKS)/flat_timing
+	: > $(OWN_CHECKS)/summary.txt
+	failed=0; \
+	for check in $(OWN_CHECK_TARGETS); do \
+	  log=$(OWN_CHECKS)/$$check.log; \
+	  if $(MAKE) -s --no-print-directory $$check SLICE_CHECK_ODB=$(SLICE_FINAL_ODB) TOP_CHECK_ODB=$(TOP_FINAL_ODB) \
+	      > $$log 2>&1; then \
+	    result=PASS; line=$$(grep -v '^make' $$log | tail -n 1); \
+	  else \
+	    result=FAIL; failed=1; line=$$(grep -m 1 -E 'FAIL|Error' $$log || tail -n 1 $$log); \
+	  fi; \
+	  printf '%-20s %s  %s\n' $$check $$result "$$line" | tee -a $(OWN_CHECKS)/summary.txt; \
+	done; \
+	for table in $(OWN_CHECKS)/flat_timing/summary.txt $(OWN_CHECKS)/clock_report/*.txt; do \
+	  if [ -f $$table ]; then echo; cat $$table; fi; \
+	done >> $(OWN_CHECKS)/summary.txt; \
+	echo "own-checks: summary in $(OWN_CHECKS)/summary.txt"; \
+	exit $$failed
+
+# Bad inputs, each of which its check must fail on: the case passes only when
+# the check exits non-zero with the message given.
+CASES := $(OWN_CHECKS)/cases
+
+define expect_failure
+if $(2) > $(CASES)/$(1).log 2>&1; then \
+  echo "check-cases: $(1) passed a bad input, see $(CASES)/$(1).log"; exit 1; \
+fi; \
+grep -m 1 -- '$(3)' $(CASES)/$(1).log | sed 's/^/check-cases: $(1) failed as it must: /' | grep . \
+  || { echo "check-cases: $(1) failed without '$(3)', see $(CASES)/$(1).log"; exit 1; }
+endef
+
+check-cases:
+	rm -rf $(CASES)
+	mkdir -p $(CASES)
+	$(call expect_failure,withdrawn,scripts/check_withdrawn.sh tests/cases/withdrawn_macro.v,names fakeram_256x128)
+	PLATFORM_DIR=$(PLATFORM_DIR) ODB_OUT=$(CASES)/slvt_heavy.odb $(CHECK_OPENROAD) tests/cases/slvt_heavy.tcl \
+	  > $(CASES)/slvt_heavy_db.log 2>&1
+	$(call expect_failure,cell_report,scripts/cell_report.sh $(CASES)/slvt_heavy.odb $(CASES)/slvt_heavy_cells.log,over the limit)
+	$(call expect_failure,flat_no_slices,FLAT_SLICE_NETLIST=$(SLICE)/6_final.v FLAT_SLICE_SPEF=$(SLICE)/6_final.spef \
+	  FLAT_TOP_NETLIST=tests/cases/flat_no_slices.v FLAT_TOP_SPEF=none FLAT_CORNERS=SS FLAT_MODES=func \
+	  scripts/flat_timing.sh $(CASES)/flat_no_slices,no saury_slice instance)
+	$(call expect_failure,flat_partial_spef,FLAT_SLICE_NETLIST=$(SLICE)/6_final.v FLAT_SLICE_SPEF=tests/cases/slice_clock_only.spef \
+	  FLAT_TOP_NETLIST=$(TOP)/1_synth.v FLAT_TOP_SPEF=none FLAT_CORNERS=SS FLAT_MODES=func \
+	  scripts/flat_timing.sh $(CASES)/flat_partial_spef,have no parasitics)
+	$(call expect_failure,flat_missing_spef,FLAT_SLICE_NETLIST=$(SLICE)/6_final.v FLAT_SLICE_SPEF=$(CASES)/{corner}.spef \
+	  FLAT_TOP_NETLIST=$(TOP)/1_synth.v FLAT_TOP_SPEF=none scripts/flat_timing.sh $(CASES)/flat_missing_spef,missing)
+	$(call expect_failure,clock_ideal,CLOCK_CORNERS=SS scripts/clock_report.sh $(CASES)/clock_ideal $(SLICE_FINAL_ODB) \
+	  $(basename $(SLICE_FINAL_ODB)).spef tests/cases/clock_ideal.sdc,is not propagated)
+	$(call expect_failure,clock_placed,scripts/clock_report.sh $(CASES)/clock_placed $(SLICE)/3_place.odb \
+	  $(SLICE)/3_place.spef $(SLICE_FUNC_SDC),missing)
+	$(call expect_failure,scan_fork,python3 scripts/scan_shift.py saury_slice $(CASES) tests/cases/scan_fork.v,scan paths leave)
+	$(call expect_failure,floorplan_unstitched,THREADS=2 ODB_IN=$(SLICE)/2_floorplan.odb $(CHECK_OPENROAD) scripts/check_floorplan.tcl,check_floorplan: FAIL)
+	$(call expect_failure,xcheck_timeout,XCHECK_TIMEOUT=0.05 scripts/xcheck.sh $(CASES)/xcheck,took over\|time-out)
+	echo "check-cases: every check failed on its bad input"

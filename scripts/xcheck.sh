@@ -31,13 +31,15 @@ start=$(date +%s)
 # compile
 # Icarus reports every part-select read in an always_comb as a "sorry" and
 # then makes the process sensitive to the whole vector, which is only slower.
+# It also warns that the queues' immediate assertions in always_ff cannot be
+# synthesized. They still run in simulation.
 if ! timeout $limit iverilog -g2012 -s saury_xcheck_tb -o "$out/xcheck.vvp" "${sources[@]}" \
     > "$out/compile.log" 2>&1; then
   tail -n 20 "$out/compile.log" >&2
   fail "iverilog stopped (exit or time-out), see $out/compile.log"
 fi
-unexpected=$(grep -v -m 1 'sorry: constant selects in always_\* processes are not fully supported' \
-  "$out/compile.log" || true)
+unexpected=$(grep -v -m 1 -e 'sorry: constant selects in always_\* processes are not fully supported' \
+  -e 'warning: System task (\$error) cannot be synthesized in an always_ff process\.$' "$out/compile.log" || true)
 [[ -z $unexpected ]] || fail "unparsed compiler line: $unexpected"
 
 # simulate

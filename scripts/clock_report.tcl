@@ -1,0 +1,69 @@
+# Clock insertion and skew at the registers of one level, from a routed database and its SPEF
+foreach name {ODB_IN SPEF LIBS SDC CORNER} {
+  if {![info exists ::env($name)]} {
+    puts "clock_report: FAIL, $name is not set"
+    exit 1
+  }
+}
+set corner $::env(CORNER)
+
+read_db $::env(ODB_IN)
+set handle [open $::env(LIBS)]
+foreach lib [split [string trim [read $handle]] "\n"] {
+  read_liberty $lib
+}
+close $handle
+read_spef $::env(SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set block [[ord::get_db_block] getName]
+
+# Registers only, as the port budgets count them: clock gates, SRAMs and
+# hardened blocks are left out.
+proc is_register {pin} {
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  return [expr {[string match *_ASAP7_75t_* $cell] && ![string match ICG* $cell]}]
+}
+
+sta::worst_slack_cmd max
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  if {![get_property $clock is_propagated]} {
+    puts "clock_report: FAIL, $name is not propagated in $block"
+    exit 1
+  }
+  set early_min inf
+  set late_max -inf
+  set middle_min inf
+  set middle_max -inf
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {![is_register $pin]} {
+      continue
+    }
+    set vertex [lindex [$pin vertices] 0]
+    set early [sta::vertex_worst_arrival_path_rf $vertex rise min]
+    set late [sta::vertex_worst_arrival_path_rf $vertex rise max]
+    if {$early eq "NULL" || $late eq "NULL"} {
+      puts "clock_report: FAIL, no $name arrival at [get_full_name $pin]"
+      exit 1
+    }
+    set early [expr {1e12 * [$early arrival]}]
+    set late [expr {1e12 * [$late arrival]}]
+    set middle [expr {($early + $late) / 2}]
+    set early_min [expr {min($early_min, $early)}]
+    set late_max [expr {max($late_max, $late)}]
+    set middle_min [expr {min($middle_min, $middle)}]
+    set middle_max [expr {max($middle_max, $middle)}]
+    incr count
+  }
+  if {$count == 0} {
+    puts "clock_report: FAIL, $name reaches no register of $block"
+    exit 1
+  }
+  # The mean is the one that the SDC's port budgets are set from.
+  set mean [mean_clock_arrival $name]
+  puts [format "clock_report: result %s %s %s %d %.1f %.1f %.1f %.1f" $block $corner $name $count \
+    $early_min $late_max $mean [expr {$middle_max - $middle_min}]]
+}
+puts "clock_report: done"
