@@ -6,7 +6,7 @@ read_db $::env(ODB_IN)
 read_platform {ss ff}
 read_sdc $::env(SDC)
 set_platform_rc
-set_platform_dont_use
+set_slice_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $min_clock_routing_layer-$max_routing_layer
 set block [ord::get_db_block]
@@ -93,19 +93,15 @@ report_clock_skew -hold -scenes ff -digits 1
 # that the scan enable tree is buffered and the shift paths get their hold
 # buffers in the same pass as the functional ones. Setup is repaired in the
 # functional mode alone. The HB delay cells are freed for hold, where one
-# stands in for four or five BUFx2 on a macro input. The margins leave room
-# for routing (setup) and for the few picoseconds that flat timing at the top
-# loses inside a slice (hold).
-set setup_margin 20
-set hold_margin 10
+# stands in for four or five BUFx2 on a macro input.
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -max_utilization 70
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 70
+repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100 -max_utilization 70
 unset_case_analysis [get_ports {scan_en test_mode}]
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin $hold_margin -max_utilization 75
-set_platform_dont_use
+free_hold_cells
+repair_timing -hold -hold_margin $cts_hold_margin -max_utilization 75
+set_slice_dont_use
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 check_placement -verbose

@@ -5,26 +5,36 @@ source flow/slice/settings.tcl
 read_db $::env(ODB_IN)
 read_platform {ss ff}
 set_platform_rc
-set_platform_dont_use
+set_slice_dont_use
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $min_clock_routing_layer-$max_routing_layer
 set block [ord::get_db_block]
 
-# Parasitics
-# Sign-off's own SPEF when given (SPEF_SS and SPEF_FF), else our extraction
-# of the routed database.
+proc corner_summary {stage} {
+  foreach corner {ss ff} {
+    set scene [sta::find_scene $corner]
+    puts [format "%s: %s setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f ps" $stage $corner \
+      [expr {1e12 * [sta::worst_slack_scene $scene max]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+      [expr {1e12 * [sta::worst_slack_scene $scene min]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+  }
+}
+
+# Parasitics of the routed slice
+# Sign-off's own SPEF when given (SPEF_SS and SPEF_FF), else ours. The nets
+# that repair changes are estimated from placement. Estimated from the
+# database's global routes, rebuffering stopped at a net whose stored guide
+# reached one of its two pins (RSZ-0074).
+define_process_corner -ext_model_index 0 X
 if {[info exists ::env(SPEF_SS)]} {
-  read_spef -corner ss $::env(SPEF_SS)
-  read_spef -corner ff $::env(SPEF_FF)
+  set spef_ss $::env(SPEF_SS)
+  set spef_ff $::env(SPEF_FF)
 } else {
-  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-  set spef [file rootname $::env(ODB_OUT)]_in.spef
-  write_spef $spef
-  read_spef -corner ss $spef
-  read_spef -corner ff $spef
+  set spef_ss [file rootname $::env(ODB_OUT)]_in.spef
+  write_spef $spef_ss
+  set spef_ff $spef_ss
 }
 
 # Cells as routed
@@ -35,16 +45,22 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+estimate_parasitics -placement
+read_spef -corner ss $spef_ss
+read_spef -corner ff $spef_ff
+corner_summary "eco, routed"
 
 # Repair
 # Shift paths are timed with the functional ones for hold, as in the clock
 # tree stage.
-repair_design -max_utilization 78
-repair_timing -setup -repair_tns 100 -max_utilization 78
 unset_case_analysis [get_ports {scan_en test_mode}]
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 5 -max_utilization 80
-set_platform_dont_use
+repair_design -max_utilization 78
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_utilization 78
+unset_case_analysis [get_ports {scan_en test_mode}]
+free_hold_cells
+repair_timing -hold -hold_margin $eco_hold_margin -max_utilization 80
+set_slice_dont_use
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Legalize new and resized cells only
@@ -62,8 +78,9 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+corner_summary "eco, repaired"
 
-# Rewire the nets of every cell that is new, resized or moved
+# Nets of the cells that are new, resized or moved
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -77,14 +94,21 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "eco: [dict size $touched] nets rewired"
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
+puts "eco: [dict size $touched] nets changed"
+global_route -end_incremental -allow_congestion
+
+# Detailed route
+# Every signal wire is destroyed and the slice routed again on its guides,
+# the untouched nets' from global route and the rewired ones' from the
+# incremental pass. Routed on top of the wires in place, the router stopped
+# in its first pass at an SE pin of an untouched net, for which it found no
+# access point among those wires (DRT-1231).
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental
-detailed_route -verbose 1
+detailed_route -output_drc $::env(REPORTS)/7_eco_route_drc.rpt -verbose 1
 check_antennas
 
 # Fill
@@ -93,4 +117,9 @@ global_connect
 check_placement -verbose
 
 write_db $::env(ODB_OUT)
+write_def $::env(DEF_OUT)
 write_verilog $::env(NETLIST_OUT)
+
+# Parasitics of the patched slice, for the views and reports
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef [file rootname $::env(ODB_OUT)].spef

@@ -44,13 +44,17 @@ set bank1 [macros_matching fakeram_256x64 {bank\D*1}]
 if {[llength $bank0] != 2 || [llength $bank1] != 2} {
   error "macros: expected two fakeram_256x64 in each bank, found [llength $bank0] and [llength $bank1]"
 }
+# The upper macro of a bank sits a gap above the lower one. Stacked flush,
+# the wire to the lower macro's top pin ended within M4 spacing of the upper
+# macro's obstruction, and the router could not clear it.
 set bank_bottom [snap [expr {$core_middle_y - $ram_height}] $macro_y_grid]
+set bank_upper [expr {ceil(($bank_bottom + $ram_height + $macro_stack_gap) / $macro_y_grid) * $macro_y_grid}]
 set east_x [expr {floor(($core_right - $ram_width) / $macro_x_grid) * $macro_x_grid}]
-foreach inst $bank0 index {0 1} {
-  place_at $inst $core_left [expr {$bank_bottom + $index * $ram_height}] MY
+foreach inst $bank0 y [list $bank_bottom $bank_upper] {
+  place_at $inst $core_left $y MY
 }
-foreach inst $bank1 index {0 1} {
-  place_at $inst $east_x [expr {$bank_bottom + $index * $ram_height}] R0
+foreach inst $bank1 y [list $bank_bottom $bank_upper] {
+  place_at $inst $east_x $y R0
 }
 
 # Tag macros, pins facing each other across the lookup channel. The one with

@@ -7,7 +7,7 @@ read_db $::env(ODB_IN)
 read_platform ss
 read_sdc $::env(SDC)
 set_platform_rc
-set_platform_dont_use
+set_slice_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $min_clock_routing_layer-$max_routing_layer
 
@@ -36,7 +36,11 @@ estimate_parasitics -placement
 report_design_area
 
 # Electrical repair
+# Scan enable and test mode are free here, or repair would pass over their
+# nets as constants and leave scan_en on one buffer for 4,400 flops.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 estimate_parasitics -placement
 

@@ -1,5 +1,8 @@
 # saury_slice implementation settings, by stage
 
+# Threads, pinned for repeatable runs
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+
 # Floorplan
 # The core was sized once, from the first synthesis with MISS_ENTRIES = 8:
 # 3,642 um2 of cells with scan flops and 3,652 um2 of macros at 54%. It stays
@@ -20,6 +23,7 @@ set macro_north_margin 21.6
 set macro_south_margin 10.8
 set macro_x_grid 0.432
 set macro_y_grid 2.16
+set macro_stack_gap 1.0
 
 # Pins
 set pin_layer M5
@@ -42,3 +46,30 @@ set min_clock_routing_layer M4
 # skew and wire that the clock tree and routing add.
 set place_density 0.62
 set place_setup_margin 30
+
+# Repair
+# The resizer may size the SDFH scan flops, which the platform keeps out of
+# its reach. As SDFHx1 the launch flop of the worst setup path drove 11 fF at
+# a 149 ps slew. The HB delay cells are freed for hold repair alone.
+set repair_cells {SDFH*_ASAP7_75t_*}
+set hold_cells {HB*xp67_ASAP7_75t_*}
+
+proc set_slice_dont_use {} {
+  set_platform_dont_use
+  unset_dont_use [get_lib_cells */$::repair_cells]
+}
+
+proc free_hold_cells {} {
+  unset_dont_use [get_lib_cells */$::hold_cells]
+}
+
+# Margins, with SS and FF loaded together for repair. Setup keeps the widest
+# margin after the tree, because global-route parasitics put setup 85 to
+# 130 ps below the placement estimate. Hold keeps at least 10 ps at FF for
+# the few picoseconds that flat timing at the top loses inside a slice.
+set cts_setup_margin 40
+set cts_hold_margin 15
+set route_setup_margin 25
+set route_hold_margin 12
+set eco_setup_margin 10
+set eco_hold_margin 10

@@ -9,10 +9,19 @@ if {$view eq "lef"} {
   exit
 }
 
-# One corner a session, or the fast model would take the slow clock-to-output
+# One corner a session, or the fast model would take the slow clock-to-output.
+# The SDC leaves the driving cell off clk here, since the model would count it
+# into every arc.
 read_platform $view
 set_platform_rc
 set ::saury_timing_model 1
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
-estimate_parasitics -placement
+read_spef $::env(SPEF)
+
+# Figures the model carries
+report_clock_latency -digits 1
+report_checks -path_delay max -to [all_outputs] -format end -group_path_count 5 -digits 1
+report_checks -path_delay min -to [all_outputs] -format end -group_path_count 5 -digits 1
+
 write_timing_model -library_name saury_slice_$view -cell_name saury_slice $::env(LIB_OUT)
