@@ -6,7 +6,7 @@ SIGNOFF_CORES ?= 8
 
 .PHONY: signoff signoff-slice signoff-top
 
-signoff-slice: slice-eco slice-views slice-reports
+signoff-slice: slice-final slice-views slice-reports
 	signoff run signoff/saury_slice.toml -j $(SIGNOFF_CORES)
 
 signoff-top: top-final top-timing

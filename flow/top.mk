@@ -51,3 +51,93 @@ top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-place: $(TOP)/3_place.odb
 top-report: $(TOP)/reports/3_timing.txt
+
+# Back end: clock trees, routing, fill, GDS, routed timing and ECO
+# TOP_THREADS pins every OpenROAD run of these stages.
+TOP_THREADS ?= 4
+TOP_OPENROAD = openroad -no_init -exit -threads $(TOP_THREADS)
+TOP_SHIFT_SDC := constraints/saury_top_shift.sdc
+TOP_SLICE_VIEWS := $(SLICE)/views/saury_slice_ss.lib $(SLICE)/views/saury_slice_tt.lib $(SLICE)/views/saury_slice_ff.lib
+TOP_SLICE_GDS ?= $(SLICE)/6_final.gds
+TOP_BACK := flow/top/settings.tcl $(TOP_COMMON)
+TOP_ENV = THREADS=$(TOP_THREADS) SLICE_LIB_SS=$(SLICE)/views/saury_slice_ss.lib \
+  SLICE_LIB_TT=$(SLICE)/views/saury_slice_tt.lib SLICE_LIB_FF=$(SLICE)/views/saury_slice_ff.lib
+
+$(TOP)/4_cts.hash: $(TOP)/3_place.odb FORCE
+	@$(STAMP) $@ $(TOP)/3_place.odb $(TOP_SLICE_VIEWS) $(TOP_FUNC_SDC) flow/top/cts.tcl $(TOP_BACK)
+
+$(TOP)/4_cts.odb: $(TOP)/4_cts.hash
+	$(TOP_ENV) ODB_IN=$(TOP)/3_place.odb SDC=$(TOP_FUNC_SDC) ODB_OUT=$@ \
+	$(TOP_OPENROAD) -log $(TOP)/logs/4_cts.log flow/top/cts.tcl
+
+$(TOP)/5_route.hash: $(TOP)/4_cts.odb FORCE
+	@$(STAMP) $@ $(TOP)/4_cts.odb $(TOP_FUNC_SDC) flow/top/route.tcl $(TOP_BACK)
+
+$(TOP)/5_route.odb: $(TOP)/5_route.hash
+	$(TOP_ENV) ODB_IN=$(TOP)/4_cts.odb SDC=$(TOP_FUNC_SDC) ODB_OUT=$@ REPORTS=$(TOP)/reports \
+	$(TOP_OPENROAD) -log $(TOP)/logs/5_route.log flow/top/route.tcl
+
+# The netlist, DEF and SPEF come from the same session as the database, and the GDS is
+# streamed from that DEF with the slice's GDS merged in.
+$(TOP)/6_final.hash: $(TOP)/5_route.odb FORCE
+	@$(STAMP) $@ $(TOP)/5_route.odb $(TOP_FUNC_SDC) flow/top/finish.tcl $(TOP_BACK)
+
+$(TOP)/6_final.odb: $(TOP)/6_final.hash
+	$(TOP_ENV) ODB_IN=$(TOP)/5_route.odb SDC=$(TOP_FUNC_SDC) ODB_OUT=$@ \
+	NETLIST_OUT=$(TOP)/6_final.v DEF_OUT=$(TOP)/6_final.def SPEF_OUT=$(TOP)/6_final.spef \
+	$(TOP_OPENROAD) -log $(TOP)/logs/6_final.log flow/top/finish.tcl
+
+$(TOP)/6_final.v $(TOP)/6_final.def $(TOP)/6_final.spef: $(TOP)/6_final.odb ;
+
+$(TOP)/6_gds.hash: $(TOP)/6_final.def FORCE
+	@$(STAMP) $@ $(TOP)/6_final.def $(TOP_SLICE_LEF) $(TOP_SLICE_GDS) flow/top/gds.py
+
+$(TOP)/6_final.gds: $(TOP)/6_gds.hash
+	klayout -zz -rd in_def=$(TOP)/6_final.def -rd out=$@ -rd platform=$(PLATFORM_DIR) \
+	  -rd slice_lef=$(TOP_SLICE_LEF) -rd slice_gds=$(TOP_SLICE_GDS) -r flow/top/gds.py \
+	  > $(TOP)/logs/6_gds.log 2>&1 || { tail -20 $(TOP)/logs/6_gds.log; exit 1; }
+	tail -3 $(TOP)/logs/6_gds.log
+
+# Routed timing, one mode and corner a session
+TOP_CORNER_REPORTS := $(foreach mode,func shift,$(foreach corner,ss ff,$(TOP)/reports/6_timing_$(mode)_$(corner).txt))
+
+$(TOP)/reports/6_timing_%.txt: $(TOP)/6_final.odb $(TOP)/6_final.spef flow/top/corner.tcl $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC)
+	$(TOP_ENV) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	SDC=constraints/saury_top_$(word 1,$(subst _, ,$*)).sdc ODB_IN=$(TOP)/6_final.odb SPEF=$(TOP)/6_final.spef \
+	REPORT=$@ $(TOP_OPENROAD) -log $(TOP)/logs/6_timing_$*.log flow/top/corner.tcl > /dev/null
+	head -16 $@
+
+.PHONY: top-cts top-route top-final top-gds top-timing
+top-cts: $(TOP)/4_cts.odb
+top-route: $(TOP)/5_route.odb
+top-final: $(TOP)/6_final.odb $(TOP)/6_final.gds
+top-gds: $(TOP)/6_final.gds
+top-timing: $(TOP_CORNER_REPORTS)
+
+# ECO on the routed and filled database, for the last setup and hold misses. With
+# TOP_ECO_SPEF set to a sign-off run's parasitics folder, it repairs on sign-off's own SPEF.
+TOP_ECO_SPEF ?=
+TOP_ECO_SPEF_FILES := $(if $(TOP_ECO_SPEF),$(TOP_ECO_SPEF)/ss.spef $(TOP_ECO_SPEF)/ff.spef)
+
+$(TOP)/7_eco.hash: $(TOP)/6_final.odb FORCE
+	@$(STAMP) $@ $(TOP)/6_final.odb $(TOP_SLICE_VIEWS) $(TOP_FUNC_SDC) flow/top/eco.tcl $(TOP_BACK) $(TOP_ECO_SPEF_FILES)
+
+$(TOP)/7_eco.odb: $(TOP)/7_eco.hash
+	$(TOP_ENV) ODB_IN=$(TOP)/6_final.odb SDC=$(TOP_FUNC_SDC) ODB_OUT=$@ \
+	NETLIST_OUT=$(TOP)/7_eco.v DEF_OUT=$(TOP)/7_eco.def \
+	$(if $(TOP_ECO_SPEF),SPEF_SS=$(TOP_ECO_SPEF)/ss.spef SPEF_FF=$(TOP_ECO_SPEF)/ff.spef) \
+	$(TOP_OPENROAD) -log $(TOP)/logs/7_eco.log flow/top/eco.tcl
+
+$(TOP)/7_eco.v $(TOP)/7_eco.def: $(TOP)/7_eco.odb ;
+
+$(TOP)/7_gds.hash: $(TOP)/7_eco.def FORCE
+	@$(STAMP) $@ $(TOP)/7_eco.def $(TOP_SLICE_LEF) $(TOP_SLICE_GDS) flow/top/gds.py
+
+$(TOP)/7_eco.gds: $(TOP)/7_gds.hash
+	klayout -zz -rd in_def=$(TOP)/7_eco.def -rd out=$@ -rd platform=$(PLATFORM_DIR) \
+	  -rd slice_lef=$(TOP_SLICE_LEF) -rd slice_gds=$(TOP_SLICE_GDS) -r flow/top/gds.py \
+	  > $(TOP)/logs/7_gds.log 2>&1 || { tail -20 $(TOP)/logs/7_gds.log; exit 1; }
+	tail -3 $(TOP)/logs/7_gds.log
+
+.PHONY: top-eco
+top-eco: $(TOP)/7_eco.odb $(TOP)/7_eco.gds
