@@ -180,9 +180,12 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
-        fail "layers: [$net getName] is routed on [[$shape getTechLayer] getName]"
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      set layer [$decoder getLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+        fail "layers: [$net getName] is routed on [$layer getName]"
       }
     }
   }
@@ -194,8 +197,10 @@ foreach layer [$tech getLayers] {
 }
 
 # Scan: every flop is a scan flop with SE on scan_en, on one of four chains
+# Hold repair puts HB delay cells on the chains and on scan_en
 proc is_buffer {inst} {
-  return [string match BUF* [[$inst getMaster] getName]]
+  set master [[$inst getMaster] getName]
+  return [expr {[string match BUF* $master] || [string match HB* $master]}]
 }
 
 proc buffer_output {inst} {
