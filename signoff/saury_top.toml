@@ -2,6 +2,10 @@
 include = "signoff/saury_top.limits.toml"
 design = "designs/saury_top.json"
 
+# CI points this at views of the placed slice
+[vars]
+slice_views = "build/saury_slice/views"
+
 [files]
 synth = "build/saury_top/1_synth.v"
 odb = "build/saury_top/6_final.odb"
@@ -25,9 +29,9 @@ model = ["macros/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "saury_slice"
-lef = "build/saury_slice/views/saury_slice.lef"
+lef = "$slice_views/saury_slice.lef"
 gds = "build/saury_slice/6_final.gds"
-lib = { slow = "build/saury_slice/views/saury_slice_ss.lib", typical = "build/saury_slice/views/saury_slice_tt.lib", fast = "build/saury_slice/views/saury_slice_ff.lib" }
+lib = { slow = "$slice_views/saury_slice_ss.lib", typical = "$slice_views/saury_slice_tt.lib", fast = "$slice_views/saury_slice_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -17,7 +17,12 @@ set_platform_rc
 set ::saury_timing_model 1
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-read_spef $::env(SPEF)
+# CI writes views of the placed slice, with estimated parasitics
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # Figures the model carries
 report_clock_latency -digits 1
