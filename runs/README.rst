@@ -15,9 +15,15 @@ run  level   stage reached          WNS (ns)   TNS (ns)    hold (ns)   overflow 
 4    top     global placement       +0.012     0           +0.012                       5,052           03_top_placement.rst
 5    both    bench and mutants                                                                           04_bench_and_mutants.rst
 6    slice   detailed route, GDS    -0.0141    -0.0239     -0.0022 FF  0         2      7,608 (56%)     05_slice_backend.rst
+7    slice   full sign-off, PASS    +0.0305    0           +0.0075 FF  0         0      3,982 (56.2%)   06_slice_signoff.rst
 ===  ======  =====================  =========  ==========  ==========  ========  =====  ==============  ===========================
 
 Run 6 is the slice's clock tree, routing and fill on the scripts of commit
 6fefa2f (hold at FF with the clock tree built). Runs 1, 2 and 4 are reproduced by ``make slice-place`` and ``make top-report``
 at commit 6c0c2e4. Run 3 was on earlier RTL and scripts. Areas are standard
 cells only (the slice's macros add 3,651 um2).
+
+Run 7 is the full sign-off run of the slice on the flow of commit 72620f2
+(``signoff run signoff/saury_slice.toml --record``). Its area counts cells
+without fill and taps as the sign-off command does, so it is not comparable
+with run 6.

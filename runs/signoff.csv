@@ -1,0 +1,18 @@
+name,figure,value
+saury_slice,bench_bursts_per_cycle,2
+saury_slice,bench_cycles,3448
+saury_slice,bench_fill_latency_cycles,7
+saury_slice,bench_hit_latency_cycles,10
+saury_slice,bench_requests_per_cycle,2
+saury_slice,cell_area_um2,3982.02
+saury_slice,core_area_um2,13683.3
+saury_slice,die_area_um2,14713.4
+saury_slice,excepted_endpoints,0
+saury_slice,exceptions,4
+saury_slice,hold_slack_ns,0.007512
+saury_slice,period_ns,1.176
+saury_slice,power_mw,37.8254
+saury_slice,setup_slack_ns,0.030502
+saury_slice,synth_cells,22019
+saury_slice,timed_endpoints,18970
+saury_slice,wire_length_um,183682
