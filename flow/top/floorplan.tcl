@@ -44,12 +44,16 @@ foreach inst [$block getInsts] {
 if {[dict size $slices] != 8} { error "found [dict size $slices] saury_slice instances, expected 8" }
 
 # slice array
-# Channels are rounded to whole sites and rows, so they come out at 9.99 um.
+# Channels come out at 9.936 um across and 9.99 um up.
 set slice_master [[dict get $slices 0] getMaster]
 set slice_width [expr {double([$slice_master getWidth]) / $dbu}]
 set slice_height [expr {double([$slice_master getHeight]) / $dbu}]
 set channel 10.0
-set pitch_x [snap [expr {$slice_width + $channel}] $site_width]
+# Slice origins sit on a 0.432 um grid across (eight sites, nine M5 tracks), so that the slices'
+# M5 pins land on the top's M5 tracks. Off track by 6 nm, a few of the 0.096 um pitched pins
+# could not be reached by the detailed router (DRT-0255).
+set slice_x_grid 0.432
+set pitch_x [snap [expr {$slice_width + $channel}] $slice_x_grid]
 set pitch_y [snap [expr {$slice_height + $channel}] $row_height]
 set array_width [expr {3 * $pitch_x + $slice_width}]
 set array_height [expr {$pitch_y + $slice_height}]
@@ -107,7 +111,7 @@ if {$north_strip < $minimum_strip} { error "north strip of $north_strip um is be
 
 # slice placement
 # Slices 0 to 3 form the north row and 4 to 7 the south row, west to east, all R0.
-set array_x [expr {$margin + [snap [expr {($core_width - $array_width) / 2}] $site_width]}]
+set array_x [snap [expr {$margin + ($core_width - $array_width) / 2}] $slice_x_grid]
 set south_y [expr {$margin + $south_strip}]
 set north_y [expr {$south_y + $pitch_y}]
 dict for {id inst} $slices {
