@@ -743,6 +743,15 @@ replays, so the hold of demand lookups for a waiting replay rests on the
 bench alone. The bench and the reference model cover what the models leave
 out.
 
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit d3ac61a. It was frozen after
+the first full pass through the back end, the second plan review and the
+sign-off runs of the slice, with 100% of lines and branches covered in the
+slice and 98.9% at the top. A later RTL change needs a reason from a
+report, a review or a failing test, and is listed here with it.
+
 Estimates
 ---------
 

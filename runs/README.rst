@@ -16,6 +16,9 @@ run  level   stage reached          WNS (ns)   TNS (ns)    hold (ns)   overflow 
 5    both    bench and mutants                                                                           04_bench_and_mutants.rst
 6    slice   detailed route, GDS    -0.0141    -0.0239     -0.0022 FF  0         2      7,608 (56%)     05_slice_backend.rst
 7    slice   full sign-off, PASS    +0.0305    0           +0.0075 FF  0         0      3,982 (56.2%)   06_slice_signoff.rst
+8    top     clock tree             -0.0245    -0.0263     -0.0012 FF                    87% w/ slices   07_top_backend.rst
+9    top     global route           -0.213     -26.8       -0.0036 FF  1,333                            07_top_backend.rst
+10   top     full sign-off, OPEN                                                                         07_top_backend.rst
 ===  ======  =====================  =========  ==========  ==========  ========  =====  ==============  ===========================
 
 Run 6 is the slice's clock tree, routing and fill on the scripts of commit
@@ -27,3 +30,9 @@ Run 7 is the full sign-off run of the slice on the flow of commit 72620f2
 (``signoff run signoff/saury_slice.toml --record``). Its area counts cells
 without fill and taps as the sign-off command does, so it is not comparable
 with run 6.
+
+Runs 8 and 9 are the top's clock tree and global route on the views of the
+routed slice (flow of commit 60992ad, before the slices were put on the M5
+track grid). Run 10 is ``signoff run signoff/saury_top.toml`` at commit
+60992ad with no routed top: its function, size and goal checks pass and
+every layout check stands in ``signoff/pending``.

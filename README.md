@@ -10,16 +10,19 @@ ASAP7 at 850 MHz (clk) with a 400 MHz AHB-Lite configuration port (hclk).
 
 ![Placed top level: eight slices in two rows of four, north and south strips](runs/images/saury_top_place.png)
 
+![Routed slice, metals M2 to M5](runs/images/saury_slice_routed.png)
+
 The specification is in `doc/`: the plan (floorplan, clocking, pipeline,
 budgets), the interface (ports, registers, formats and the outcome wherever
 requests meet), the integration notes and the plan-review table.
 
 ## Targets and results
 
-Figures come from commit 6c0c2e4 unless a row says otherwise. Timing
-rows are placement estimates (ideal clocks, placement parasitics, slice
-views from the placed slice), except the routed slice rows, which come from
-the flow's own timing at commit 6fefa2f (runs/05_slice_backend.rst).
+Slice figures come from the full sign-off run at commit c40cd07 (flow of
+commit 72620f2, `signoff run signoff/saury_slice.toml --record`,
+runs/06_slice_signoff.rst). Bench, coverage and mutant figures come from
+`signoff run --only lock,design,bench,coverage,mutants` at commit 9875c19.
+Top figures are named with their run in the table.
 
 | target | specification | result | from |
 |---|---|---|---|
@@ -27,55 +30,63 @@ the flow's own timing at commit 6fefa2f (runs/05_slice_backend.rst).
 | bursts issued per cycle, all hits | at least 2 | 2.000 | bench `+test=workload` |
 | hit latency, request to AR | at most 11 cycles | 10 | bench `+test=workload` |
 | fill latency, fill beat to AR | at most 11 cycles | 7 | bench `+test=workload` |
-| slice setup WNS at SS, placed | no worse than -0.059 ns | +0.0165 ns, TNS 0 | `make slice-place` |
-| top setup WNS at SS, placed | no worse than -0.059 ns | +0.012 ns, TNS 0 | `make top-report` |
-| slice cells | 22,000 planned | 21,882 synthesized, 23,243 placed | `make slice-synth` |
-| top cells | 26,000 planned (14,000 before the first synthesis) | 26,038 synthesized, 28,431 placed | `make top-synth` |
-| MISS_ENTRIES | 8 to 24 | 8 | first synthesis |
-| slice outline, utilization | 54% start | 126.144 x 116.640 um, 52.6% | `make slice-place` |
-| top outline | 2:1, channels at most 12 um | 538.920 x 269.460 um, 10 um channels | `make top-place` |
-| SLVT share | at most 35% | slice 12.1%, top 1.7% (placed) | `make cell-shares` |
-| references to the withdrawn fakeram_256x128 | none | none | `make check-withdrawn` |
-| slice setup WNS at SS, routed | no violation | -0.0141 ns, TNS -0.0239 ns | `make slice-final` |
-| slice hold WNS at FF, routed | no violation | -0.0022 ns (one shift path) | `make slice-final` |
-| slice clock insertion at SS | at most 250 ps | 199 to 236 ps, skew 34 ps | `make slice-final` |
-| slice router markers | none | 2 (M4 spacing at the stacked bank macros) | `make slice-final` |
-| scan shift through every chain | all chains | slice 4 of 4, top 20 of 20 (placed netlists) | `make scan-shift` |
-| no unknown control output after reset | none | none in 1,106 samples | `make xcheck` |
-| static IR drop | 3% per rail (top 2%, slice 1%) | not run | |
-| setup and hold at SS and FF, routed | no violation | not run | |
-| DRC, LVS | clean | not run | |
-
+| slice sign-off | SIGNOFF PASS | PASS, 27 checks | slice full run |
+| slice setup WNS, func, SS / TT / FF | no violation | +30.5 / +158.6 / +216.7 ps, TNS 0 | slice full run |
+| slice hold WNS, func, SS / TT / FF | no violation | +15.5 / +12.0 / +7.5 ps, TNS 0 | slice full run |
+| slice shift setup / hold WNS at SS | no violation | +5,721 / +15.5 ps | slice full run |
+| slice clock arrival at SS, skew | at most 250 ps | 224 ps mean, skew 38.7 ps, slew 43.0 ps at TT | slice full run |
+| slice DRC, LVS, router violations | clean | 0, clean, 0 | slice full run |
+| slice IR drop | at most 1% | 0.64% | slice full run |
+| slice power, workload at TT | | 37.8 mW | slice full run |
+| slice cells, utilization | 22,000 planned | 22,019 synthesized, 27,237 placed, 56.2% | slice full run |
+| slice outline | fixed | die 126.144 x 116.640 um, core 121.824 x 112.320 um | slice full run |
+| MISS_ENTRIES | 8 to 24 | 8 | RTL |
+| SLVT share | at most 35% | slice 12.3% | `make own-checks` |
+| coverage, lines / branches | at least 90% | slice 100 / 100%, top 98.9 / 99.0% | `signoff --only coverage` |
+| mutants, all / control | 26 of 30, 14 of 20 | slice 28 / 19, top 26 / 16 | `signoff --only mutants` |
+| references to the withdrawn fakeram_256x128 | none | none | `make check-withdrawn-all` |
+| top cells | 26,000 planned | 25,731 synthesized, 27,928 placed | `make top-place` on the frozen RTL |
+| top outline | 2:1, channels at most 12 um | 538.380 x 269.190 um, 10 um channels (9.936 um on the M5 track grid, not yet placed) | `make top-place` |
+| top setup WNS at SS, clock tree built | no violation | -24.5 ps (placement RC), -213 ps on global routes | runs/07_top_backend.rst |
+| top hold WNS at FF, clock tree built | no violation | -1.2 ps | runs/07_top_backend.rst |
+| top clock arrival at SS | balanced with the slices | top registers 492 ps mean, slice clock pins 306 to 312 ps (+181 ps inside) | runs/07_top_backend.rst |
+| top structure, crossings, equivalence, gate-level runs | pass | pass on the placed netlist | `signoff --only` on a copy of the configuration naming 3_place.odb |
+| top routing, DRC, LVS, IR drop, power | clean, IR at most 2% | not reached: detailed routing stopped at DRT-0255 | runs/07_top_backend.rst |
+| flat timing across both levels | no violation | not run (needs the top's full sign-off run) | `make flat-timing` |
+| top sign-off | SIGNOFF PASS | OPEN: every layout check waits for a routed top (`signoff/pending`) | top full run at commit TOPCOMMIT |
 ## Status
+
+The RTL is frozen at commit d3ac61a (see the plan, RTL freeze).
 
 Closed at this commit:
 
-- specification, plan-review table, Murphi models (`make model`), Python
-  reference model and its generated cases;
-- full RTL of both levels at full size, all eight slices and 56 macros;
+- specification, plan-review tables (both reviews), Murphi models
+  (`make model`), Python reference model and its generated cases;
+- full RTL of both levels at full size, all eight slices and 56 macros,
+  with assertions on every queue and on miss-entry admission;
 - self-checking top-level testbench, twelve runs, with the slice tested where
-  it stands;
-- constraints by mode (func, shift) for both levels, the project's own Yosys
-  and OpenROAD flow through placement for both levels, with a database per
-  stage;
-- both levels placed at SS within the placement target;
-- the four-state simulation, the scan shift simulation and the Vt share
-  report (`make xcheck scan-shift cell-shares`).
+  it stands; coverage in CI at both levels;
+- the slice, signed off in full in both modes (SIGNOFF PASS);
+- the project's own checks: flat timing, clock report, Vt shares, scan
+  shift, four-state simulation, withdrawn-macro and floorplan checks, each
+  shown to fail on a bad input (`make check-cases`).
 
-Open (the work that follows, listed with its figures in `signoff/pending`):
+Open (each layout check of the top stands in `signoff/pending`):
 
-- mutants at the top: 25 of 30 caught over all modules, against a bar of 26
-  (control logic 16 of 20 and the slice's 28 of 30 and 19 of 20 pass);
-- the slice is routed and filled with a GDS, but misses setup at SS by
-  14.1 ps and hold at FF by 2.2 ps, has 2 router markers, and its ECO stage
-  stops at RSZ-0074; the top has no clock tree or routing yet;
-- abstracts from the routed slice, and every sign-off check that needs a
-  routed level (timing with extracted parasitics, power, IR drop, DRC, LVS,
-  equivalence, gate-level simulation, crossings), and `make signoff`;
-- flat timing across both levels;
-- coverage, which is judged from RTL freeze on.
+- the top is not routed. Its clock tree is built and balanced with the
+  slices, but detailed routing stopped at DRT-0255 on slice pins that sat
+  6 nm off the top's M5 tracks; the floorplan now puts the slices on the
+  track grid, which has not been routed yet. Global routing left 1,333
+  overflows and -213 ps of setup at SS, and the top's ECO stage has never
+  run (runs/07_top_backend.rst);
+- so the top has no GDS, no DRC, LVS, IR drop or power figures, no flat
+  timing across both levels, and its full sign-off run is OPEN;
+- the shift mode's `rst_n` removal check at the core reset synchronizer
+  misses by 58.9 ps at FF at the top's clock-tree stage;
+- the top's IR sources (bumps on a 50 um grid) are drafted but not in the
+  configuration.
 
-The design is not signed off.
+The slice is signed off; the design as a whole is not.
 
 ## Tools
 
@@ -90,12 +101,13 @@ needs Debian's `rumur`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, the four-state simulation, `signoff run --only lock,design,bench,mutants` at both levels, the slice through global placement with its checks, and `signoff run --early` at both levels |
-| `make slice-place slice-views` | slice synthesis, floorplan, grid, scan swap, placement, placed timing, abstract views |
-| `make top-report` | top synthesis, floorplan, placement and placed timing (needs the slice views) |
-| `make check-floorplan check-withdrawn` | floorplan and scan targets of the placed slice; no reference to the withdrawn macro |
-| `make slice-final` | slice clock tree, routing, fill, final netlist, SPEF and GDS |
-| `make xcheck scan-shift cell-shares` | four-state simulation, scan shift through every chain, Vt shares |
+| `make ci` | the test command: model tests, the four-state simulation, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice through global placement with its checks, and `signoff run --early` at both levels |
+| `make signoff` | both levels from RTL to GDS, `signoff run` on the slice and then the top, and `make own-checks` (several hours) |
+| `make slice-final slice-views slice-reports` | slice synthesis to GDS, its abstract and timing views (one corner a session), timing reports per corner and mode |
+| `make slice-eco` | the scripted ECO stage on the routed slice (not needed at this commit) |
+| `make top-final top-timing` | top synthesis to GDS with the slices merged, and its timing per corner and mode (needs the slice views) |
+| `make own-checks` | flat timing, clock report, Vt shares, scan shift, four-state simulation, withdrawn-macro and layout checks on the final databases |
+| `make check-cases` | each own check on its bad input from `tests/cases`; passes only if every one fails |
 | `make model` | both Murphi models (outside CI) |
 | `make pictures` | the layout pictures in `runs/images` |
 
