@@ -69,7 +69,14 @@ Full sign-off run
 ``signoff run signoff/saury_top.toml -j 4`` was run on this state to put
 the top on record. Without ``6_final.odb`` every layout, timing and logic
 check on the final netlist errors out, and each stands in
-``signoff/pending``. The checks that need no layout pass::
+``signoff/pending``. With those rows the verdict is::
+
+    SIGNOFF OPEN saury_top (not signed off): 7 passed; open: gatesim, equiv,
+    rtl, structure, crossings, placement, macros, grid, routing, antenna,
+    power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical,
+    sdc, constrained, exceptions, levels, record
+
+The checks that need no layout pass::
 
     PASS  lock, size, design, bench, coverage, mutants, goals
     bench: requests_per_cycle 2, bursts_per_cycle 2, hit 10, fill 7
