@@ -53,7 +53,7 @@ Top figures are named with their run in the table.
 | top structure, crossings, equivalence, gate-level runs | pass | pass on the placed netlist | `signoff --only` on a copy of the configuration naming 3_place.odb |
 | top routing, DRC, LVS, IR drop, power | clean, IR at most 2% | not reached: detailed routing stopped at DRT-0255 | runs/07_top_backend.rst |
 | flat timing across both levels | no violation | not run (needs the top's full sign-off run) | `make flat-timing` |
-| top sign-off | SIGNOFF PASS | OPEN: every layout check waits for a routed top (`signoff/pending`) | top full run at commit TOPCOMMIT |
+| top sign-off | SIGNOFF PASS | OPEN: every layout check waits for a routed top (`signoff/pending`) | top full run at commit 238f237 (runs/07_top_backend.rst) |
 ## Status
 
 The RTL is frozen at commit d3ac61a (see the plan, RTL freeze).
