@@ -158,8 +158,8 @@ Budgets that hold
 
 The reviews also recomputed these budgets and found that they hold, with the
 margins noted. The slice outline was then about 125 x 114 um at 54% and the
-top about 540 x 270 um. They are now fixed from the first synthesis at
-126.144 x 116.640 um and 538.920 x 269.460 um. The slice pins fit easily on
+top about 540 x 270 um. The slice outline is now fixed at 126.144 x
+116.640 um, and the top's is 538.380 x 269.190 um on the frozen RTL. The slice pins fit easily on
 the free M5 tracks (169 north and 239 south with the final port list,
 against about 1,620 free tracks an edge at the fixed outline). Hold fixing
 on the slice's macro inputs needs a few thousand small buffers, about

@@ -518,18 +518,22 @@ The top outline follows from the slice:
 ========================================  ==============================================
 quantity                                  value
 ========================================  ==============================================
-channels                                  10 um, rounded to whole sites and rows: 9.99 um
-slice array width                         4 x 126.144 + 3 x 9.99 = 534.546 um
-slice array height                        2 x 116.640 + 9.99 = 243.270 um
-top die (2:1)                             538.920 x 269.460 um
-top core (1.08 um margin)                 536.760 x 267.300 um
-north and south strips together           267.300 - 243.270 = 24.03 um
+channels across                           9.936 um (slice pitch on the 0.432 um grid)
+channel between the rows                  9.990 um (whole rows)
+slice array width                         4 x 126.144 + 3 x 9.936 = 534.384 um
+slice array height                        2 x 116.640 + 9.990 = 243.270 um
+top die (2:1)                             538.380 x 269.190 um
+top core (1.08 um margin)                 536.220 x 267.030 um
+north and south strips together           267.030 - 243.270 = 23.76 um
 north strip (floorplan)                   15.93 um
-south strip (floorplan)                   8.10 um
-top cells, first synthesis                26,403 cells, 4,066 um2 (4,672 um2 with scan flops)
+south strip (floorplan)                   7.83 um
+top cells, frozen RTL                     25,731 cells, 4,557 um2 with scan flops
 ========================================  ==============================================
 
-The die starts as narrow as the slice array and widens, staying 2:1, until
+The slices stand on a 0.432 um grid across, eight sites and nine M5
+tracks, so that their M5 pins fall on the top's M5 tracks. Off that grid
+they sat 6 nm beside the tracks and the router could not reach three of
+them. The die starts as narrow as the slice array and widens, staying 2:1, until
 the strips can hold the top's logic at 35% utilization. The target is low
 because the AR merges' wide muxes crowd the thin south strip. The strips
 are split by the share of the top's registers that belong in the south
