@@ -765,5 +765,5 @@ the strip heights, the hold-buffer area, the chain length after stitching,
 the stage delays, the 40 ps per gate level, every figure that uses the
 macro timing (typical-only Liberty), the wire delay over 300 um, the
 non-common clock path of 100 ps, and the top's IR drop. The cell counts,
-cell areas and flop counts are from the first synthesis, and the slice and
-top outlines are fixed.
+cell areas and flop counts are from the first synthesis. The slice outline
+is fixed, and the top's follows from it and from the top's logic area.
