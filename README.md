@@ -21,7 +21,7 @@ requests meet), the integration notes and the plan-review table.
 Slice figures come from the full sign-off run at commit c40cd07 (flow of
 commit 72620f2, `signoff run signoff/saury_slice.toml --record`,
 runs/06_slice_signoff.rst). Bench, coverage and mutant figures come from
-`signoff run --only lock,design,bench,coverage,mutants` at commit 9875c19.
+`signoff run --only lock,design,bench,coverage,mutants` at commit 8768c39 (top) and in the slice's full run.
 Top figures are named with their run in the table.
 
 | target | specification | result | from |
