@@ -522,11 +522,11 @@ channels across                           9.936 um (slice pitch on the 0.432 um 
 channel between the rows                  9.990 um (whole rows)
 slice array width                         4 x 126.144 + 3 x 9.936 = 534.384 um
 slice array height                        2 x 116.640 + 9.990 = 243.270 um
-top die (2:1)                             538.380 x 269.190 um
-top core (1.08 um margin)                 536.220 x 267.030 um
-north and south strips together           267.030 - 243.270 = 23.76 um
-north strip (floorplan)                   15.93 um
-south strip (floorplan)                   7.83 um
+top die (2:1)                             570.780 x 285.390 um
+top core (1.08 um margin)                 568.620 x 283.230 um
+north and south strips together           283.230 - 243.270 = 39.96 um
+north strip (floorplan)                   19.98 um
+south strip (floorplan)                   19.98 um
 top cells, frozen RTL                     25,731 cells, 4,557 um2 with scan flops
 ========================================  ==============================================
 
@@ -534,15 +534,17 @@ The slices stand on a 0.432 um grid across, eight sites and nine M5
 tracks, so that their M5 pins fall on the top's M5 tracks. Off that grid
 they sat 6 nm beside the tracks and the router could not reach three of
 them. The die starts as narrow as the slice array and widens, staying 2:1, until
-the strips can hold the top's logic at 35% utilization. The target is low
-because the AR merges' wide muxes crowd the thin south strip. The strips
-are split by the share of the top's registers that belong in the south
-strip, so the two strip heights move with the netlist. The thinnest margin
-is in the south strip, where each half carries 140 fill bits and four
-84-bit AR paths sideways. Its 8.1 um give about 126 M6 and 169 M4 tracks,
-and the M6 layer over the south-row slices takes the rest. If the south
-strip has to grow, the top grows by the same amount in height and twice
-that in width to stay 2:1.
+each strip is at least 20 um tall and the strips can hold the top's logic at
+35% utilization. The height is set by routing, not by cells. Each strip
+carries wide buses along the die on M2, M4 and M6: the south strip the fill
+returns (140 bits a half) and the four 84-bit AR paths of each AR merge,
+the north strip the request and configuration broadcasts. M6 over the
+slices is only partly free, because the M5-to-M8 supply vias over each
+slice strap interrupt it every few microns. With strips of 7.83 um (south)
+and 15.93 um (north) on a 538.380 um die, global routing of the placed top
+left 864 overflows, 293 of them in the south strip and 209 in the north
+strip. With 20 um strips it left 15. The wider die also leaves 17 um of
+core beside the slice array on the east and west.
 
 Pins
 ~~~~

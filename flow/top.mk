@@ -70,11 +70,32 @@ $(TOP)/4_cts.odb: $(TOP)/4_cts.hash
 	$(TOP_ENV) ODB_IN=$(TOP)/3_place.odb SDC=$(TOP_FUNC_SDC) ODB_OUT=$@ \
 	$(TOP_OPENROAD) -log $(TOP)/logs/4_cts.log flow/top/cts.tcl
 
-$(TOP)/5_route.hash: $(TOP)/4_cts.odb FORCE
-	@$(STAMP) $@ $(TOP)/4_cts.odb $(TOP_FUNC_SDC) flow/top/route.tcl $(TOP_BACK)
+$(TOP)/4_1_shift.hash: $(TOP)/4_cts.odb FORCE
+	@$(STAMP) $@ $(TOP)/4_cts.odb $(SLICE)/views/saury_slice_ff.lib $(TOP_SHIFT_SDC) flow/top/shift_hold.tcl $(TOP_BACK)
+
+$(TOP)/4_1_shift.odb: $(TOP)/4_1_shift.hash
+	$(TOP_ENV) ODB_IN=$(TOP)/4_cts.odb SDC=$(TOP_SHIFT_SDC) ODB_OUT=$@ \
+	$(TOP_OPENROAD) -log $(TOP)/logs/4_1_shift.log flow/top/shift_hold.tcl
+
+$(TOP)/5_1_grt.hash: $(TOP)/4_1_shift.odb FORCE
+	@$(STAMP) $@ $(TOP)/4_1_shift.odb $(TOP_SLICE_VIEWS) $(TOP_FUNC_SDC) flow/top/grt.tcl $(TOP_BACK)
+
+$(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.hash
+	$(TOP_ENV) ODB_IN=$(TOP)/4_1_shift.odb SDC=$(TOP_FUNC_SDC) ODB_OUT=$@ REPORTS=$(TOP)/reports \
+	$(TOP_OPENROAD) -log $(TOP)/logs/5_1_grt.log flow/top/grt.tcl
+
+$(TOP)/5_2_repair.hash: $(TOP)/5_1_grt.odb FORCE
+	@$(STAMP) $@ $(TOP)/5_1_grt.odb $(TOP_SLICE_VIEWS) $(TOP_FUNC_SDC) flow/top/grt_repair.tcl $(TOP_BACK)
+
+$(TOP)/5_2_repair.odb: $(TOP)/5_2_repair.hash
+	$(TOP_ENV) ODB_IN=$(TOP)/5_1_grt.odb SDC=$(TOP_FUNC_SDC) ODB_OUT=$@ REPORTS=$(TOP)/reports \
+	$(TOP_OPENROAD) -log $(TOP)/logs/5_2_repair.log flow/top/grt_repair.tcl
+
+$(TOP)/5_route.hash: $(TOP)/5_2_repair.odb FORCE
+	@$(STAMP) $@ $(TOP)/5_2_repair.odb flow/top/route.tcl $(TOP_BACK)
 
 $(TOP)/5_route.odb: $(TOP)/5_route.hash
-	$(TOP_ENV) ODB_IN=$(TOP)/4_cts.odb SDC=$(TOP_FUNC_SDC) ODB_OUT=$@ REPORTS=$(TOP)/reports \
+	$(TOP_ENV) ODB_IN=$(TOP)/5_2_repair.odb ODB_OUT=$@ REPORTS=$(TOP)/reports \
 	$(TOP_OPENROAD) -log $(TOP)/logs/5_route.log flow/top/route.tcl
 
 # The netlist, DEF and SPEF come from the same session as the database, and the GDS is
@@ -107,8 +128,9 @@ $(TOP)/reports/6_timing_%.txt: $(TOP)/6_final.odb $(TOP)/6_final.spef flow/top/c
 	REPORT=$@ $(TOP_OPENROAD) -log $(TOP)/logs/6_timing_$*.log flow/top/corner.tcl > /dev/null
 	head -16 $@
 
-.PHONY: top-cts top-route top-final top-gds top-timing
+.PHONY: top-cts top-grt top-route top-final top-gds top-timing
 top-cts: $(TOP)/4_cts.odb
+top-grt: $(TOP)/5_2_repair.odb
 top-route: $(TOP)/5_route.odb
 top-final: $(TOP)/6_final.odb $(TOP)/6_final.gds
 top-gds: $(TOP)/6_final.gds
@@ -141,3 +163,8 @@ $(TOP)/7_eco.gds: $(TOP)/7_gds.hash
 
 .PHONY: top-eco
 top-eco: $(TOP)/7_eco.odb $(TOP)/7_eco.gds
+
+# Supply feed points for the IR check (committed as signoff/saury_top.sources.toml)
+.PHONY: ir-sources
+ir-sources: $(TOP)/2_floorplan.odb
+	ODB_IN=$< OUT=signoff/saury_top.sources.toml $(OPENROAD) -log $(TOP)/logs/ir_sources.log scripts/ir_sources.tcl

@@ -1,5 +1,5 @@
 # Saury-MW top level over eight hardened slices
-include = "signoff/saury_top.limits.toml"
+include = ["signoff/saury_top.limits.toml", "signoff/saury_top.sources.toml"]
 design = "designs/saury_top.json"
 
 # CI points this at views of the placed slice

@@ -17,28 +17,9 @@ if {[info exists ::env(SPEF)]} {
   estimate_parasitics -placement
 }
 
-# Scan shift holds the clock gates' SE pin at 1, and OpenSTA then passes no clock edge through
-# them. A generated clock on each gate output stands in for that edge, with the gate's own clock
-# as master, so the gated flops are timed. It leaves out the gate's own delay (about 30 ps), so
-# these figures are estimates of sign-off's. The committed SDC stays without.
-if {$mode eq "shift"} {
-  sta::worst_slack_cmd max
-  set count 0
-  set gates {}
-  foreach gate [get_cells -hierarchical -filter "ref_name=~ICG*"] {
-    set clock_pin [get_pins -of_objects $gate -filter "name==CLK"]
-    set clocks [dict keys [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise 1]]
-    if {[llength $clocks] != 1} { error "corner: [get_full_name $gate] is clocked by '$clocks'" }
-    lappend gates $gate $clocks $clock_pin
-  }
-  # The gate's CLK pin is the source, so that the latency up to the gate counts.
-  foreach {gate clock clock_pin} $gates {
-    create_generated_clock -name gated_[incr count] -source $clock_pin -master_clock $clock \
-      -divide_by 1 -add [get_pins -of_objects $gate -filter "direction==output"]
-  }
-  set_propagated_clock [all_clocks]
-  puts "corner: $count clock gates given a generated clock"
-}
+# In shift the clock gates' SE pin is held at 1, and OpenSTA passes no clock edge through such a
+# gate, so the registers behind the gates are untimed in this report. Sign-off and the flat timing
+# script time them.
 
 set report $::env(REPORT)
 set handle [open $report w]

@@ -71,11 +71,13 @@ foreach inst [$block getInsts] {
 
 # outline
 # The die is twice as wide as it is tall. It starts as narrow as the slice array and widens
-# until the strips hold the logic at the target utilization. The target is low because the
-# AR merges' wide muxes crowd the thin south strip, and a full strip pushes them north.
+# until the strips hold the logic at the target utilization. Each strip is at least 20 um tall.
+# The strips carry the wide buses along the die (AR merges and fill returns in the south,
+# request and configuration broadcasts in the north) on M2, M4 and M6. At 7.8 um the south strip
+# left 293 overflows in global routing and the 15.9 um north strip 209.
 set margin [expr {4 * $row_height}]
 set strip_utilization 0.35
-set minimum_strip [expr {16 * $row_height}]
+set minimum_strip [expr {74 * $row_height}]
 set rows [expr {int(ceil(($array_height + 2 * $minimum_strip) / $row_height))}]
 while 1 {
   set core_height [expr {$rows * $row_height}]

@@ -1,0 +1,39 @@
+# saury_top timing repair on the global routes
+source flow/common/platform.tcl
+source flow/top/settings.tcl
+set_thread_count $::env(THREADS)
+
+read_db $::env(ODB_IN)
+read_corners {ss ff}
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_top_rc
+set_platform_dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $min_clock_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment M2 0.35
+set_global_routing_layer_adjustment M3-$max_routing_layer 0.2
+set reports $::env(REPORTS)
+estimate_parasitics -global_routing
+corner_summary "global route"
+
+# Repair
+# As in the tree stage, scan enable and test mode are free for hold repair and held for setup.
+global_route -start_incremental
+repair_timing -setup -setup_margin 5 -repair_tns 30 -skip_buffer_removal
+unset_case_analysis [get_ports {scan_en test_mode}]
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin 5
+set_platform_dont_use
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $reports/5_2_congestion.rpt -verbose
+global_connect
+estimate_parasitics -global_routing
+corner_summary "global route, repaired"
+report_checks -path_delay max -scenes ss -group_path_count 5 -endpoint_path_count 1 -format end
+report_checks -path_delay max -scenes ss -digits 1 -fields {cap slew fanout}
+report_checks -path_delay min -scenes ff -group_path_count 5 -endpoint_path_count 1 -format end
+
+write_db $::env(ODB_OUT)
