@@ -160,10 +160,14 @@ runs/images/%_place.png: build/%/3_place.odb scripts/layout_boxes.tcl scripts/la
 	ODB_IN=$< BOXES_OUT=build/$*/reports/3_place.boxes $(OPENROAD) -log build/$*/logs/picture.log scripts/layout_boxes.tcl
 	$(PYTHON_EXE) scripts/layout_png.py build/$*/reports/3_place.boxes $@ $(if $(filter saury_top,$*),1000,600)
 
-# Routed levels, metals only, from the final GDS
-runs/images/%_routed.png: build/%/6_final.gds scripts/gds_png.py
+# Routed levels, metals only, from the final GDS (the top's is its ECO's)
+runs/images/saury_slice_routed.png: $(SLICE_FINAL).gds scripts/gds_png.py
 	mkdir -p runs/images
-	$(PYTHON_EXE) scripts/gds_png.py $< $@ $(if $(filter saury_top,$*),1000,600)
+	$(PYTHON_EXE) scripts/gds_png.py $< $@ 600
+
+runs/images/saury_top_routed.png: build/saury_top/7_eco.gds scripts/gds_png.py
+	mkdir -p runs/images
+	$(PYTHON_EXE) scripts/gds_png.py $< $@ 1000
 
 .PHONY: pictures
 pictures: runs/images/saury_slice_place.png runs/images/saury_top_place.png \

@@ -9,7 +9,7 @@ SIGNOFF_CORES ?= 8
 signoff-slice: slice-final slice-views slice-reports
 	signoff run signoff/saury_slice.toml -j $(SIGNOFF_CORES)
 
-signoff-top: top-final top-timing
+signoff-top: top-final top-eco top-timing
 	signoff run signoff/saury_top.toml -j $(SIGNOFF_CORES)
 
 # Each level's verdict is kept, so that a failing slice still lets the top

@@ -137,17 +137,18 @@ top-gds: $(TOP)/6_final.gds
 top-timing: $(TOP_CORNER_REPORTS)
 
 # ECO on the routed and filled database, for the last setup and hold misses. With
-# TOP_ECO_SPEF set to a sign-off run's parasitics folder, it repairs on sign-off's own SPEF.
+# TOP_ECO_SPEF set to a sign-off run's parasitics folder, it repairs on sign-off's own SPEF, and
+# otherwise on the SPEF of the final stage.
 TOP_ECO_SPEF ?=
 TOP_ECO_SPEF_FILES := $(if $(TOP_ECO_SPEF),$(TOP_ECO_SPEF)/ss.spef $(TOP_ECO_SPEF)/ff.spef)
 
 $(TOP)/7_eco.hash: $(TOP)/6_final.odb FORCE
-	@$(STAMP) $@ $(TOP)/6_final.odb $(TOP_SLICE_VIEWS) $(TOP_FUNC_SDC) flow/top/eco.tcl $(TOP_BACK) $(TOP_ECO_SPEF_FILES)
+	@$(STAMP) $@ $(TOP)/6_final.odb $(TOP_SLICE_VIEWS) $(TOP_FUNC_SDC) flow/top/eco.tcl flow/top/strap_ends.tcl flow/top/net_names.tcl $(TOP_BACK) $(TOP_ECO_SPEF_FILES)
 
 $(TOP)/7_eco.odb: $(TOP)/7_eco.hash
 	$(TOP_ENV) ODB_IN=$(TOP)/6_final.odb SDC=$(TOP_FUNC_SDC) ODB_OUT=$@ \
 	NETLIST_OUT=$(TOP)/7_eco.v DEF_OUT=$(TOP)/7_eco.def \
-	$(if $(TOP_ECO_SPEF),SPEF_SS=$(TOP_ECO_SPEF)/ss.spef SPEF_FF=$(TOP_ECO_SPEF)/ff.spef) \
+	$(if $(TOP_ECO_SPEF),SPEF_SS=$(TOP_ECO_SPEF)/ss.spef SPEF_FF=$(TOP_ECO_SPEF)/ff.spef,SPEF_SS=$(TOP)/6_final.spef SPEF_FF=$(TOP)/6_final.spef) \
 	$(TOP_OPENROAD) -log $(TOP)/logs/7_eco.log flow/top/eco.tcl
 
 $(TOP)/7_eco.v $(TOP)/7_eco.def: $(TOP)/7_eco.odb ;

@@ -19,6 +19,11 @@ run  level   stage reached          WNS (ns)   TNS (ns)    hold (ns)   overflow 
 8    top     clock tree             -0.0245    -0.0263     -0.0012 FF                    87% w/ slices   07_top_backend.rst
 9    top     global route           -0.213     -26.8       -0.0036 FF  1,333                            07_top_backend.rst
 10   top     full sign-off, OPEN                                                                         07_top_backend.rst
+11   top     global route (trial)                                               864                     08_top_route.rst
+12   top     clock tree             -0.0209    -0.0695     -0.0036 FF                                   08_top_route.rst
+13   top     global route, repaired -0.0104    -0.0338     +0.0050 FF  99                               08_top_route.rst
+14   top     detailed route, GDS    -0.0643    -1.133      -0.0500 FF  0         5                      08_top_route.rst
+15   top     sign-off on 6_final                                                                         08_top_route.rst
 ===  ======  =====================  =========  ==========  ==========  ========  =====  ==============  ===========================
 
 Run 6 is the slice's clock tree, routing and fill on the scripts of commit
@@ -36,3 +41,10 @@ routed slice (flow of commit 60992ad, before the slices were put on the M5
 track grid). Run 10 is ``signoff run signoff/saury_top.toml`` at commit
 60992ad with no routed top: its function, size and goal checks pass and
 every layout check stands in ``signoff/pending``.
+
+Run 11 is a global route of the placed top on the 538.380 um die with
+7.83 and 15.93 um strips, on the placed slice's views and without a clock
+tree; on 20 um strips the same trial left 15 overflows. Runs 12 to 14 are
+the top on 20 um strips and the routed slice's views (``make top-final
+TOP_THREADS=8`` on the flow of commit 7b5eb6c). Run 14's timing and markers are sign-off's on ``6_final``
+(run 15), whose DRC column counts the router's markers.

@@ -9,7 +9,7 @@ CHECK_OPENROAD := openroad -no_init -no_splash -exit -threads 2
 SLICE_CHECK_ODB ?= $(SLICE)/3_place.odb
 TOP_CHECK_ODB ?= $(TOP)/3_place.odb
 SLICE_FINAL_ODB ?= $(or $(SLICE_FINAL),$(SLICE)/6_final).odb
-TOP_FINAL_ODB ?= $(TOP)/6_final.odb
+TOP_FINAL_ODB ?= $(TOP)/7_eco.odb
 
 # Each routed database has its SPEF beside it. {vt} is the corner in lower case.
 SLICE_CHECK_SPEF ?= $(basename $(SLICE_CHECK_ODB)).spef

@@ -2,14 +2,15 @@
 include = ["signoff/saury_top.limits.toml", "signoff/saury_top.sources.toml"]
 design = "designs/saury_top.json"
 
-# CI points this at views of the placed slice
+# CI points slice_views at views of the placed slice; top_final names the top's last stage
 [vars]
 slice_views = "build/saury_slice/views"
+top_final = "7_eco"
 
 [files]
 synth = "build/saury_top/1_synth.v"
-odb = "build/saury_top/6_final.odb"
-gds = "build/saury_top/6_final.gds"
+odb = "build/saury_top/$top_final.odb"
+gds = "build/saury_top/$top_final.gds"
 
 [[mode]]
 name = "func"

@@ -8,9 +8,11 @@ eight identical slices, hardened once as `saury_slice` and placed eight times
 under the top level `saury_top`, with 56 SRAM macros in all. The target is
 ASAP7 at 850 MHz (clk) with a 400 MHz AHB-Lite configuration port (hclk).
 
-![Placed top level: eight slices in two rows of four, north and south strips](runs/images/saury_top_place.png)
+![Placed top level: eight slices in two rows of four, 20 um north and south strips](runs/images/saury_top_place.png)
 
 ![Routed slice, metals M2 to M5](runs/images/saury_slice_routed.png)
+
+![Routed top before its ECO stage (6_final), all metals](runs/images/saury_top_routed.png)
 
 The specification is in `doc/`: the plan (floorplan, clocking, pipeline,
 budgets), the interface (ports, registers, formats and the outcome wherever
@@ -45,15 +47,16 @@ Top figures are named with their run in the table.
 | coverage, lines / branches | at least 90% | slice 100 / 100%, top 98.9 / 99.0% | `signoff --only coverage` |
 | mutants, all / control | 26 of 30, 14 of 20 | slice 28 / 19, top 26 / 16 | `signoff --only mutants` |
 | references to the withdrawn fakeram_256x128 | none | none | `make check-withdrawn-all` |
-| top cells | 26,000 planned | 25,731 synthesized, 27,928 placed | `make top-place` on the frozen RTL |
-| top outline | 2:1, channels at most 12 um | 538.380 x 269.190 um, 10 um channels (9.936 um on the M5 track grid, not yet placed) | `make top-place` |
-| top setup WNS at SS, clock tree built | no violation | -24.5 ps (placement RC), -213 ps on global routes | runs/07_top_backend.rst |
-| top hold WNS at FF, clock tree built | no violation | -1.2 ps | runs/07_top_backend.rst |
-| top clock arrival at SS | balanced with the slices | top registers 492 ps mean, slice clock pins 306 to 312 ps (+181 ps inside) | runs/07_top_backend.rst |
-| top structure, crossings, equivalence, gate-level runs | pass | pass on the placed netlist | `signoff --only` on a copy of the configuration naming 3_place.odb |
-| top routing, DRC, LVS, IR drop, power | clean, IR at most 2% | not reached: detailed routing stopped at DRT-0255 | runs/07_top_backend.rst |
-| flat timing across both levels | no violation | not run (needs the top's full sign-off run) | `make flat-timing` |
-| top sign-off | SIGNOFF PASS | OPEN: every layout check waits for a routed top (`signoff/pending`) | top full run at commit 238f237 (runs/07_top_backend.rst) |
+| top cells | 26,000 planned | 25,731 synthesized, 27,874 placed | `make top-place` |
+| top outline | 2:1, channels at most 12 um | die 570.780 x 285.390 um, core 568.620 x 283.230 um, channels 9.936 and 9.990 um, strips 19.98 um | `make top-place`, runs/08_top_route.rst |
+| top setup / hold WNS at SS, clock tree built | no violation | -20.9 / +1.5 ps (placement RC), FF hold -3.6 ps | runs/08_top_route.rst |
+| top global route, repaired | no overflow, no violation | 99 overflows; setup -10.4 ps at SS, hold +12.1 (SS) / +5.0 (FF) ps | runs/08_top_route.rst |
+| top detailed route | no marker | 5 M5 markers at slice pins under supply strap ends (64 passes, 2 h 4 min on 8 threads) | runs/08_top_route.rst |
+| top routed timing (6_final, sign-off) | no violation | setup -64.3 ps at SS (62 endpoints); hold -50.3 (SS) / -50.0 (FF) ps | top run on 6_final (runs/08_top_route.rst) |
+| top DRC, LVS, IR drop | clean, IR at most 2% | LVS clean (traced), grid and macros pass; 5 router markers; DRC had not finished at this commit; IR not measured (the power check stops on net names) | top run on 6_final |
+| flat timing across both levels | no violation | not run (needs the top's full sign-off run on its final database) | `make flat-timing` |
+| top sign-off | SIGNOFF PASS | not signed off: routed and checked on 6_final, the ECO stage has not finished a run (`signoff/pending`) | runs/08_top_route.rst |
+
 ## Status
 
 The RTL is frozen at commit d3ac61a (see the plan, RTL freeze).
@@ -71,20 +74,26 @@ Closed at this commit:
   shift, four-state simulation, withdrawn-macro and floorplan checks, each
   shown to fail on a bad input (`make check-cases`).
 
-Open (each layout check of the top stands in `signoff/pending`):
+Open (each miss of the top stands in `signoff/pending`):
 
-- the top is not routed. Its clock tree is built and balanced with the
-  slices, but detailed routing stopped at DRT-0255 on slice pins that sat
-  6 nm off the top's M5 tracks; the floorplan now puts the slices on the
-  track grid, which has not been routed yet. Global routing left 1,333
-  overflows and -213 ps of setup at SS, and the top's ECO stage has never
-  run (runs/07_top_backend.rst);
-- so the top has no GDS, no DRC, LVS, IR drop or power figures, no flat
-  timing across both levels, and its full sign-off run is OPEN;
-- the shift mode's `rst_n` removal check at the core reset synchronizer
-  misses by 58.9 ps at FF at the top's clock-tree stage;
-- the top's IR sources (bumps on a 50 um grid) are drafted but not in the
-  configuration.
+- the top is routed and streamed to GDS (`make top-final`), but the
+  router left 5 M5 markers at slice pins under supply strap ends, and
+  routed timing misses: setup -64.3 ps at SS on request paths, hold
+  -50.3 ps (SS) and -50.0 ps (FF) on the slices' AR outputs, because the
+  slices' clock came out about 100 ps earlier and the top's registers about
+  80 ps later than the tree stage estimated;
+- the ECO stage (`make top-eco`) cuts the strap ends back, delays the
+  slice tree's root until the slices' registers meet the top's mean again,
+  repairs slew, setup and hold, and renames the nets that share a clock
+  buffer's name (Yosys stops on them, and the SPEF loses their
+  parasitics). It has not finished a run at this commit;
+- the checks that read the top's final netlist with Yosys (gatesim, equiv,
+  rtl, structure, crossings, power) error out on those names in the run on
+  6_final, and `parasitics` misses the 15 renamed nets;
+- routed slew: 570 pins over 0.32 ns at SS on the request queues'
+  write-enable trees;
+- flat timing across both levels waits for a top run on its final
+  database.
 
 The slice is signed off; the design as a whole is not.
 
@@ -105,7 +114,8 @@ needs Debian's `rumur`.
 | `make signoff` | both levels from RTL to GDS, `signoff run` on the slice and then the top, and `make own-checks` (several hours) |
 | `make slice-final slice-views slice-reports` | slice synthesis to GDS, its abstract and timing views (one corner a session), timing reports per corner and mode |
 | `make slice-eco` | the scripted ECO stage on the routed slice (not needed at this commit) |
-| `make top-final top-timing` | top synthesis to GDS with the slices merged, and its timing per corner and mode (needs the slice views) |
+| `make top-final top-eco top-timing` | top synthesis to GDS with the slices merged, the ECO stage on the routed top, and the routed timing per corner and mode (needs the slice views) |
+| `make ir-sources` | the top's supply feed points for the IR check, `signoff/saury_top.sources.toml` (generated, committed) |
 | `make own-checks` | flat timing, clock report, Vt shares, scan shift, four-state simulation, withdrawn-macro and layout checks on the final databases |
 | `make check-cases` | each own check on its bad input from `tests/cases`; passes only if every one fails |
 | `make model` | both Murphi models (outside CI) |
