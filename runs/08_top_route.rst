@@ -124,6 +124,22 @@ The edits are two changes that have not run yet: electrical repair ahead of
 timing repair, and renaming the 15 nets that carry a clock buffer's own
 name. ``make top-eco`` has to run again.
 
+The ECO's DEF was read back into a database, the 15 nets renamed, and
+sign-off's timing checks run on it (``--only
+corners,parasitics,slack,clocks,electrical -D top_final=7_eco_recovered``).
+The parasitics now pass. The balance moved the misses rather than curing
+them::
+
+    fail setup/func/SS: -0.11258 ns, g_slice[2].u_slice/ar_valid to m1_aruser[11]$_DFF_P_/D; 584 of 18831 endpoints miss
+    fail hold/func/FF: -0.064317 ns, scan_in[13] to g_slice[3].u_slice/scan_in[1]; 399 of 18826 endpoints miss
+    fail slew/func/SS: 566 pins over; worst _34367_/A 0.563 ns (at most 0.32)
+
+With the slices 100 ps later, the slices' AR outputs lose setup into the
+AR output registers, and the scan inputs lose hold into the slices. A whole
+balance cannot serve both directions at once; the next ECO has to balance
+only part of the way and repair hold on the scan and AR paths and setup on
+the AR merges.
+
 Sign-off on 6_final
 -------------------
 

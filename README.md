@@ -86,7 +86,10 @@ Open (each miss of the top stands in `signoff/pending`):
   slice tree's root until the slices' registers meet the top's mean again,
   repairs slew, setup and hold, and renames the nets that share a clock
   buffer's name (Yosys stops on them, and the SPEF loses their
-  parasitics). It has not finished a run at this commit;
+  parasitics). Its one complete run reached 0 router markers, but its
+  database was lost; read back from its DEF, the balance moved the misses
+  (setup -112.6 ps at SS on the AR outputs, hold -64.3 ps at FF on the
+  scan inputs), so the balance has to stop part of the way;
 - the checks that read the top's final netlist with Yosys (gatesim, equiv,
   rtl, structure, crossings, power) error out on those names in the run on
   6_final, and `parasitics` misses the 15 renamed nets;
