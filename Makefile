@@ -165,7 +165,7 @@ runs/images/saury_slice_routed.png: $(SLICE_FINAL).gds scripts/gds_png.py
 	mkdir -p runs/images
 	$(PYTHON_EXE) scripts/gds_png.py $< $@ 600
 
-runs/images/saury_top_routed.png: build/saury_top/7_eco.gds scripts/gds_png.py
+runs/images/saury_top_routed.png: build/saury_top/7_1_supply.gds scripts/gds_png.py
 	mkdir -p runs/images
 	$(PYTHON_EXE) scripts/gds_png.py $< $@ 1000
 

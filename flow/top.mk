@@ -101,7 +101,7 @@ $(TOP)/5_route.odb: $(TOP)/5_route.hash
 # The netlist, DEF and SPEF come from the same session as the database, and the GDS is
 # streamed from that DEF with the slice's GDS merged in.
 $(TOP)/6_final.hash: $(TOP)/5_route.odb FORCE
-	@$(STAMP) $@ $(TOP)/5_route.odb $(TOP_FUNC_SDC) flow/top/finish.tcl $(TOP_BACK)
+	@$(STAMP) $@ $(TOP)/5_route.odb $(TOP_FUNC_SDC) flow/top/finish.tcl flow/top/net_names.tcl $(TOP_BACK)
 
 $(TOP)/6_final.odb: $(TOP)/6_final.hash
 	$(TOP_ENV) ODB_IN=$(TOP)/5_route.odb SDC=$(TOP_FUNC_SDC) ODB_OUT=$@ \
@@ -147,25 +147,38 @@ $(TOP)/7_eco.hash: $(TOP)/6_final.odb FORCE
 
 $(TOP)/7_eco.odb: $(TOP)/7_eco.hash
 	$(TOP_ENV) ODB_IN=$(TOP)/6_final.odb SDC=$(TOP_FUNC_SDC) ODB_OUT=$@ \
-	NETLIST_OUT=$(TOP)/7_eco.v DEF_OUT=$(TOP)/7_eco.def \
+	NETLIST_OUT=$(TOP)/7_eco.v DEF_OUT=$(TOP)/7_eco.def SPEF_OUT=$(TOP)/7_eco.spef LOG=$(TOP)/logs/7_eco.log \
 	$(if $(TOP_ECO_SPEF),SPEF_SS=$(TOP_ECO_SPEF)/ss.spef SPEF_FF=$(TOP_ECO_SPEF)/ff.spef,SPEF_SS=$(TOP)/6_final.spef SPEF_FF=$(TOP)/6_final.spef) \
 	$(TOP_OPENROAD) -log $(TOP)/logs/7_eco.log flow/top/eco.tcl
 
-$(TOP)/7_eco.v $(TOP)/7_eco.def: $(TOP)/7_eco.odb ;
+$(TOP)/7_eco.v $(TOP)/7_eco.def $(TOP)/7_eco.spef: $(TOP)/7_eco.odb ;
 
-$(TOP)/7_gds.hash: $(TOP)/7_eco.def FORCE
-	@$(STAMP) $@ $(TOP)/7_eco.def $(TOP_SLICE_LEF) $(TOP_SLICE_GDS) flow/top/gds.py
+# Supply via stacks cut back to the M6 width rule (only via definitions change)
+$(TOP)/7_1_supply.hash: $(TOP)/7_eco.odb FORCE
+	@$(STAMP) $@ $(TOP)/7_eco.odb $(TOP)/7_eco.spef flow/top/supply.tcl
 
-$(TOP)/7_eco.gds: $(TOP)/7_gds.hash
-	klayout -zz -rd in_def=$(TOP)/7_eco.def -rd out=$@ -rd platform=$(PLATFORM_DIR) \
+$(TOP)/7_1_supply.odb: $(TOP)/7_1_supply.hash
+	ODB_IN=$(TOP)/7_eco.odb ODB_OUT=$@ NETLIST_OUT=$(TOP)/7_1_supply.v DEF_OUT=$(TOP)/7_1_supply.def \
+	$(TOP_OPENROAD) -log $(TOP)/logs/7_1_supply.log flow/top/supply.tcl
+	cp $(TOP)/7_eco.spef $(TOP)/7_1_supply.spef
+
+# Signal wires are the ECO's, and so are their parasitics
+$(TOP)/7_1_supply.v $(TOP)/7_1_supply.def $(TOP)/7_1_supply.spef: $(TOP)/7_1_supply.odb ;
+
+$(TOP)/7_1_gds.hash: $(TOP)/7_1_supply.def FORCE
+	@$(STAMP) $@ $(TOP)/7_1_supply.def $(TOP_SLICE_LEF) $(TOP_SLICE_GDS) flow/top/gds.py
+
+$(TOP)/7_1_supply.gds: $(TOP)/7_1_gds.hash
+	klayout -zz -rd in_def=$(TOP)/7_1_supply.def -rd out=$@ -rd platform=$(PLATFORM_DIR) \
 	  -rd slice_lef=$(TOP_SLICE_LEF) -rd slice_gds=$(TOP_SLICE_GDS) -r flow/top/gds.py \
-	  > $(TOP)/logs/7_gds.log 2>&1 || { tail -20 $(TOP)/logs/7_gds.log; exit 1; }
-	tail -3 $(TOP)/logs/7_gds.log
+	  > $(TOP)/logs/7_1_gds.log 2>&1 || { tail -20 $(TOP)/logs/7_1_gds.log; exit 1; }
+	tail -3 $(TOP)/logs/7_1_gds.log
 
 .PHONY: top-eco
-top-eco: $(TOP)/7_eco.odb $(TOP)/7_eco.gds
+top-eco: $(TOP)/7_1_supply.odb $(TOP)/7_1_supply.gds
 
-# Supply feed points for the IR check (committed as signoff/saury_top.sources.toml)
+# Supply feed points for the IR check (committed as signoff/saury_top.sources.toml), on the M9
+# straps of the finished grid
 .PHONY: ir-sources
-ir-sources: $(TOP)/2_floorplan.odb
+ir-sources: $(TOP)/7_1_supply.odb
 	ODB_IN=$< OUT=signoff/saury_top.sources.toml $(OPENROAD) -log $(TOP)/logs/ir_sources.log scripts/ir_sources.tcl

@@ -9,7 +9,7 @@ CHECK_OPENROAD := openroad -no_init -no_splash -exit -threads 2
 SLICE_CHECK_ODB ?= $(SLICE)/3_place.odb
 TOP_CHECK_ODB ?= $(TOP)/3_place.odb
 SLICE_FINAL_ODB ?= $(or $(SLICE_FINAL),$(SLICE)/6_final).odb
-TOP_FINAL_ODB ?= $(TOP)/7_eco.odb
+TOP_FINAL_ODB ?= $(TOP)/7_1_supply.odb
 
 # Each routed database has its SPEF beside it. {vt} is the corner in lower case.
 SLICE_CHECK_SPEF ?= $(basename $(SLICE_CHECK_ODB)).spef
@@ -29,7 +29,7 @@ FLAT_MODES ?= func shift
 FLAT_JOBS ?= 2
 
 .PHONY: xcheck scan-shift cell-shares flat-timing clock-report check-withdrawn-all slice-layout-checks \
-  own-checks check-cases
+  ir-landings own-checks check-cases
 
 xcheck:
 	scripts/xcheck.sh $(OWN_CHECKS)/xcheck
@@ -76,9 +76,15 @@ slice-layout-checks:
 	done; \
 	exit $$failed
 
+# The top's drop at its cells and at the slices' supply landings, from what the
+# full sign-off run's ir check wrote (it draws each slice's power at the middle
+# of the slice's M5 pin shapes)
+ir-landings:
+	python3 scripts/ir_landings.py $(FLAT_TOP_OUT)/ir $(SLICE_VIEWS)/saury_slice.lef signoff/saury_top.limits.toml
+
 # All of the above on the final databases of both levels, one line each in
 # build/checks/summary.txt. Every check runs even after one has failed.
-OWN_CHECK_TARGETS := slice-layout-checks cell-shares check-withdrawn-all clock-report flat-timing xcheck scan-shift
+OWN_CHECK_TARGETS := slice-layout-checks cell-shares check-withdrawn-all clock-report flat-timing ir-landings xcheck scan-shift
 
 own-checks:
 	mkdir -p $(OWN_CHECKS)
@@ -135,4 +141,6 @@ check-cases:
 	$(call expect_failure,scan_fork,python3 scripts/scan_shift.py saury_slice $(CASES) tests/cases/scan_fork.v,scan paths leave)
 	$(call expect_failure,floorplan_unstitched,THREADS=2 ODB_IN=$(SLICE)/2_floorplan.odb $(CHECK_OPENROAD) scripts/check_floorplan.tcl,check_floorplan: FAIL)
 	$(call expect_failure,xcheck_timeout,XCHECK_TIMEOUT=0.05 scripts/xcheck.sh $(CASES)/xcheck,took over\|time-out)
+	$(call expect_failure,ir_landings,python3 scripts/ir_landings.py tests/cases/ir_landings tests/cases/ir_landings/slice.lef \
+	  signoff/saury_top.limits.toml,at most)
 	echo "check-cases: every check failed on its bad input"

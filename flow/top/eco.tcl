@@ -34,12 +34,52 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Clock leaf slew
+# The tree stage's delay buffers (BUFx2) end some chains on a whole leaf net: routed, 15 of them
+# drove 10 to 16 registers each at up to 109 ps of slew at SS (82 ps at TT, against 60). Each driver
+# of a register clock pin over 70 ps at SS gets the next larger buffer, until none is over.
+set leaf_sizes {BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+  BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+proc repair_leaf_slew {limit} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set resized 0
+  for {set round 0} {$round < [llength $::leaf_sizes]} {incr round} {
+    set drivers {}
+    foreach pin [all_registers -clock_pins] {
+      if {[get_property $pin slew_max] <= $limit} continue
+      set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+    if {[dict size $drivers] == 0} break
+    foreach name [dict keys $drivers] {
+      set inst [$block findInst $name]
+      set size [lsearch -exact $::leaf_sizes [[$inst getMaster] getName]]
+      if {$size < 0 || $size + 1 >= [llength $::leaf_sizes]} {
+        puts "eco: clock leaf driver $name ([[$inst getMaster] getName]) left as it is"
+        continue
+      }
+      $inst swapMaster [$db findMaster [lindex $::leaf_sizes [expr {$size + 1}]]]
+      incr resized
+    }
+  }
+  puts "eco: $resized clock leaf drivers resized, [leaf_slew_over $limit] register clock pins over $limit ps at SS"
+}
+proc leaf_slew_over {limit} {
+  set over 0
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $limit} { incr over }
+  }
+  return $over
+}
+repair_leaf_slew 70
+
 # Slice clock balance
-# The tree stage balances the slices against the top's registers on estimated wires. Routed and
-# extracted, the slices' long tree came out about 100 ps faster and the top's registers about 80 ps
-# later at SS, which cost hold on the slices' outputs and setup on their inputs. Delay buffers go
-# ahead of the slice tree's root, beside the clk port, until the slices' registers (clock pin plus
-# the view's insertion delay) meet the mean of the top's registers again.
+# The tree stage balances the slices against the top's registers on estimated wires. Delay buffers
+# go ahead of the slice tree's root, beside the clk port, while the slices' registers (clock pin plus
+# the view's insertion delay) come before the mean of the top's registers. In the first routed top
+# the slices came out 20 to 90 ps after that mean, once the clock nets' parasitics were read (a
+# SPEF node named like a cell is read as its pin, which lost those nets' wires).
 proc view_insertion {} {
   set handle [open $::env(SLICE_LIB_SS)]
   set text [read $handle]
@@ -88,18 +128,19 @@ puts [format "eco: slice registers %.1f ps after the top's registers, %d delay b
 corner_summary "eco, slices balanced"
 
 # Repair
-# Setup in the functional mode; hold with scan enable and test mode free, as in the clock tree stage.
-# Routed, the request queues' write-enable trees in the north strip reach 0.56 ns of slew at SS
-# (570 pins over 0.32 ns in the first routed top), so electrical repair comes first.
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 10 -cap_margin 10
+# Parasitics of nets that the repair splits or adds are not known until the routes are extracted
+# again, so the margins here are those of the placement stages. In the functional mode, as sign-off
+# times it: scan enable and test mode held at 0, which keeps D and SI checks and leaves the scan
+# enable tree out. The request queues' write-enable trees in the north strip reach 0.57 ns of slew
+# at SS (320 ps allowed) in the first routed top, so electrical repair comes first.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 5 -repair_tns 100
-unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 20 -cap_margin 10
+corner_summary "eco, slew repaired"
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $hold_margin
 set_platform_dont_use
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+corner_summary "eco, repaired"
 
 # Legalize new and resized cells only
 # Cells left as they were are locked, so that only the repair's own cells move.
@@ -131,6 +172,17 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Nets that the router could not reach in an earlier run of this stage: it stopped on DRT-1231
+# (a pin without an access point) on a net that the repair had not touched. Their wires are
+# destroyed too, so that the router computes the pins' access again.
+set stuck_pins {u_xbar.g_slice[7].u_column.g_port[1].u_queue.head[60]$_DFF_P_/SE}
+foreach name $stuck_pins {
+  # the database keeps the netlist's escaped brackets in instance names
+  set iterm [$block findITerm [string map {[ \\[ ] \\]} $name]]
+  if {$iterm eq "NULL"} { error "eco: no pin $name" }
+  set net [$iterm getNet]
+  dict set touched [$net getName] $net
+}
 puts "eco: [dict size $touched] nets rewired"
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
@@ -138,7 +190,45 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental -allow_congestion
-detailed_route -verbose 1
+
+# The router can still stop on DRT-1231 at a pin of a net that it has to rip up. Once, the wires
+# of every net within 3 um of each such pin (read from this stage's log) are destroyed too, and
+# the router starts again from the incremental global route.
+proc stuck_in_log {} {
+  set handle [open $::env(LOG)]
+  set text [read $handle]
+  close $handle
+  return [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text]
+}
+proc destroy_wires_near {pin_name reach} {
+  set block [ord::get_db_block]
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL"} { error "eco: no pin $pin_name" }
+  set box [[$iterm getInst] getBBox]
+  set margin [expr {round($reach * [$block getDefUnits])}]
+  set destroyed 0
+  foreach inst [$block getInsts] {
+    set other [$inst getBBox]
+    if {[$other xMax] < [$box xMin] - $margin || [$other xMin] > [$box xMax] + $margin ||
+        [$other yMax] < [$box yMin] - $margin || [$other yMin] > [$box yMax] + $margin} continue
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+    }
+  }
+  puts "eco: $destroyed more nets rewired near $pin_name"
+}
+if {[catch {detailed_route -verbose 1} message]} {
+  set stuck {}
+  foreach {match pin} [stuck_in_log] { lappend stuck $pin }
+  if {![llength $stuck]} { error "eco: detailed_route stopped: $message" }
+  foreach pin [lsort -unique $stuck] { destroy_wires_near $pin 3.0 }
+  detailed_route -verbose 1
+}
 check_antennas
 
 # Fill
@@ -147,11 +237,23 @@ global_connect
 check_placement -verbose
 
 # Net names
-# The tree stages name a clock buffer and its output net alike, and Yosys does not read a netlist
-# with a cell and a wire of the same name.
+# New buffers can take a name that a net has, as the tree stages' did.
 source flow/top/net_names.tcl
 rename_nets_like_cells
 
 write_db $::env(ODB_OUT)
 write_def $::env(DEF_OUT)
 write_verilog $::env(NETLIST_OUT)
+
+# Parasitics and the timing of the result
+# After the views are written, since extraction drops the router's patches in the database.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $::env(SPEF_OUT)
+read_spef -corner ss $::env(SPEF_OUT)
+read_spef -corner ff $::env(SPEF_OUT)
+puts "eco: [leaf_slew_over 70] register clock pins over 70 ps at SS, extracted"
+corner_summary "eco, extracted"
+report_checks -path_delay max -scenes ss -digits 1
+report_checks -path_delay min -scenes ff -digits 1
+report_check_types -max_slew -scenes ss -violators -digits 3

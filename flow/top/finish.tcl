@@ -5,6 +5,13 @@ set_thread_count $::env(THREADS)
 
 read_db $::env(ODB_IN)
 
+# Net names
+# The tree stages name a clock buffer and its output net alike. Yosys does not read a netlist with a
+# cell and a wire of the same name, and a SPEF node such as clock_hub_north:227 is then read as a
+# pin of the cell, so the net's parasitics are lost. Renamed before anything is written.
+source flow/top/net_names.tcl
+rename_nets_like_cells
+
 # Fill
 # Plain fillers in every threshold voltage, as in the slice. Decap cells carry M1 shapes that can
 # break spacing to wires already routed.
