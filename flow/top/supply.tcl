@@ -43,6 +43,22 @@ foreach via [$block getVias] {
 }
 puts "supply: $changed via definitions cut back"
 
+# pdngen also draws each stack's M6 landing as a wire of its own, as tall as the vias were. Each is
+# cut to the height of the 8-row vias (600 nm), centred where it was.
+set height [expr {round(0.600 * $dbu)}]
+set shortened 0
+foreach swire [concat [[$block findNet VDD] getSWires] [[$block findNet VSS] getSWires]] {
+  foreach wire [$swire getWires] {
+    if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M6" || [$wire getDY] <= $limit} continue
+    set centre [expr {([$wire yMin] + [$wire yMax]) / 2}]
+    odb::dbSBox_create $swire [$wire getTechLayer] [$wire xMin] [expr {$centre - $height / 2}] \
+      [$wire xMax] [expr {$centre + $height / 2}] [$wire getWireShapeType]
+    odb::dbSBox_destroy $wire
+    incr shortened
+  }
+}
+puts "supply: $shortened M6 landings cut to [expr {double($height) / $dbu}] um"
+
 # Rail vias
 # The ECO's cut of strap ends over slice pins (strap_ends.tcl) also destroyed every via whose
 # box overlaps the cut strap in x and whose centre lies in the cut part. That caught the M1-M2
