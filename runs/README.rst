@@ -24,6 +24,9 @@ run  level   stage reached          WNS (ns)   TNS (ns)    hold (ns)   overflow 
 13   top     global route, repaired -0.0104    -0.0338     +0.0050 FF  99                               08_top_route.rst
 14   top     detailed route, GDS    -0.0643    -1.133      -0.0500 FF  0         5                      08_top_route.rst
 15   top     sign-off on 6_final                                                                         08_top_route.rst
+16   top     final, nets renamed    -0.0646    -3.659      -0.0117 FF  0         5                      09_top_eco.rst
+17   top     ECO, routed, extracted -0.0476    -0.1087     +0.0050 FF  0         0                      09_top_eco.rst
+18   top     full sign-off, OPEN    -0.0471    -0.106      +0.0043 FF  0         0                      09_top_eco.rst
 ===  ======  =====================  =========  ==========  ==========  ========  =====  ==============  ===========================
 
 Run 6 is the slice's clock tree, routing and fill on the scripts of commit
@@ -48,3 +51,12 @@ tree; on 20 um strips the same trial left 15 overflows. Runs 12 to 14 are
 the top on 20 um strips and the routed slice's views (``make top-final
 TOP_THREADS=8`` on the flow of commit 7b5eb6c). Run 14's timing and markers are sign-off's on ``6_final``
 (run 15), whose DRC column counts the router's markers.
+
+Run 16 is the final stage run again on the same routes with the nets that
+share a clock buffer's name renamed, so that their parasitics are read; run
+17 is the ECO stage (``make top-eco TOP_THREADS=8``), both with the flow's
+own extraction. Run 18 is ``signoff run signoff/saury_top.toml --record``
+on ``7_1_supply`` (ECO and supply stages), whose DRC column counts the
+deck's markers beyond stock. Runs 16 to 18 are on the flow of commit
+c29f516.
+

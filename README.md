@@ -12,7 +12,7 @@ ASAP7 at 850 MHz (clk) with a 400 MHz AHB-Lite configuration port (hclk).
 
 ![Routed slice, metals M2 to M5](runs/images/saury_slice_routed.png)
 
-![Routed top before its ECO stage (6_final), all metals](runs/images/saury_top_routed.png)
+![Routed top after its ECO and supply stages (7_1_supply), all metals](runs/images/saury_top_routed.png)
 
 The specification is in `doc/`: the plan (floorplan, clocking, pipeline,
 budgets), the interface (ports, registers, formats and the outcome wherever
@@ -22,9 +22,10 @@ requests meet), the integration notes and the plan-review table.
 
 Slice figures come from the full sign-off run at commit c40cd07 (flow of
 commit 72620f2, `signoff run signoff/saury_slice.toml --record`,
-runs/06_slice_signoff.rst). Bench, coverage and mutant figures come from
-`signoff run --only lock,design,bench,coverage,mutants` at commit 8768c39 (top) and in the slice's full run.
-Top figures are named with their run in the table.
+runs/06_slice_signoff.rst). Top figures come from the full sign-off run
+`signoff run signoff/saury_top.toml --record` on the flow of commit c29f516
+(the top's stages up to `5_route` unchanged since commit 7b5eb6c; record in
+runs/09_top_eco.rst), unless the table names another run.
 
 | target | specification | result | from |
 |---|---|---|---|
@@ -49,13 +50,17 @@ Top figures are named with their run in the table.
 | references to the withdrawn fakeram_256x128 | none | none | `make check-withdrawn-all` |
 | top cells | 26,000 planned | 25,731 synthesized, 27,874 placed | `make top-place` |
 | top outline | 2:1, channels at most 12 um | die 570.780 x 285.390 um, core 568.620 x 283.230 um, channels 9.936 and 9.990 um, strips 19.98 um | `make top-place`, runs/08_top_route.rst |
-| top setup / hold WNS at SS, clock tree built | no violation | -20.9 / +1.5 ps (placement RC), FF hold -3.6 ps | runs/08_top_route.rst |
-| top global route, repaired | no overflow, no violation | 99 overflows; setup -10.4 ps at SS, hold +12.1 (SS) / +5.0 (FF) ps | runs/08_top_route.rst |
-| top detailed route | no marker | 5 M5 markers at slice pins under supply strap ends (64 passes, 2 h 4 min on 8 threads) | runs/08_top_route.rst |
-| top routed timing (6_final, sign-off) | no violation | setup -64.3 ps at SS (62 endpoints); hold -50.3 (SS) / -50.0 (FF) ps | top run on 6_final (runs/08_top_route.rst) |
-| top DRC, LVS, IR drop | clean, IR at most 2% | LVS clean (traced), grid and macros pass; 5 router markers; DRC had not finished at this commit; IR not measured (the power check stops on net names) | top run on 6_final |
-| flat timing across both levels | no violation | not run (needs the top's full sign-off run on its final database) | `make flat-timing` |
-| top sign-off | SIGNOFF PASS | not signed off: routed and checked on 6_final, the ECO stage has not finished a run (`signoff/pending`) | runs/08_top_route.rst |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 passed; open: slack, electrical, ir (`signoff/pending`) | top full run |
+| top setup WNS, func, SS / TT / FF | no violation | -47.1 ps (3 endpoints, TNS -106 ps) / +297.9 / +383.6 ps | top full run |
+| top hold WNS, func, SS / TT / FF | no violation | +19.6 / +13.8 / +4.3 ps, TNS 0 | top full run |
+| top shift setup / hold WNS | no violation | +862.4 (SS) / +4.3 (FF) ps | top full run |
+| top slew, capacitance | within Liberty | 42 pins over 0.32 ns at SS (worst 0.442 ns), 8 at TT, 20 at FF | top full run |
+| top clock arrival at SS, skew, slew | | 504.5 ps mean, skew 105.7 ps, slew 57.0 ps at TT (at most 60) | top full run |
+| top DRC, LVS, router, grid | clean | 0 beyond stock (337 of 1,682 windows; 130,027 markers in stock rules), LVS clean (traced), 0, pass | top full run |
+| top IR drop | at most 2.0% (top's share of 3%) | sign-off 2.79% (VDD) / 3.72% (VSS) at the slices' pin middles ('tool:' row); own check 1.80% / 1.45% at the slices' landings, 1.22% / 1.09% at the top's cells | top full run, `make ir-landings` |
+| top power, workload at TT | | 309.4 mW (302.6 mW in the eight slices) | top full run |
+| top utilization | | 77.0% with slices | top full run |
+| flat timing across both levels | no violation | see Status (`make flat-timing` on the two full runs) | `make own-checks` |
 
 ## Status
 
@@ -70,33 +75,34 @@ Closed at this commit:
 - self-checking top-level testbench, twelve runs, with the slice tested where
   it stands; coverage in CI at both levels;
 - the slice, signed off in full in both modes (SIGNOFF PASS);
+- the top, routed to GDS with its ECO and supply stages (`make top-eco`)
+  and run through the full sign-off with a record: 26 checks pass,
+  among them function, equivalence, crossings, gate-level simulation,
+  power, DRC, LVS, routing, grid, clocks, sdc, levels and goals;
 - the project's own checks: flat timing, clock report, Vt shares, scan
-  shift, four-state simulation, withdrawn-macro and floorplan checks, each
-  shown to fail on a bad input (`make check-cases`).
+  shift, four-state simulation, withdrawn-macro and floorplan checks, and the
+  top's drop at its cells and the slices' landings (`make ir-landings`),
+  each shown to fail on a bad input (`make check-cases`).
 
-Open (each miss of the top stands in `signoff/pending`):
+Open (each stands in `signoff/pending`):
 
-- the top is routed and streamed to GDS (`make top-final`), but the
-  router left 5 M5 markers at slice pins under supply strap ends, and
-  routed timing misses: setup -64.3 ps at SS on request paths, hold
-  -50.3 ps (SS) and -50.0 ps (FF) on the slices' AR outputs, because the
-  slices' clock came out about 100 ps earlier and the top's registers about
-  80 ps later than the tree stage estimated;
-- the ECO stage (`make top-eco`) cuts the strap ends back, delays the
-  slice tree's root until the slices' registers meet the top's mean again,
-  repairs slew, setup and hold, and renames the nets that share a clock
-  buffer's name (Yosys stops on them, and the SPEF loses their
-  parasitics). Its one complete run reached 0 router markers, but its
-  database was lost; read back from its DEF, the balance moved the misses
-  (setup -112.6 ps at SS on the AR outputs, hold -64.3 ps at FF on the
-  scan inputs), so the balance has to stop part of the way;
-- the checks that read the top's final netlist with Yosys (gatesim, equiv,
-  rtl, structure, crossings, power) error out on those names in the run on
-  6_final, and `parasitics` misses the 15 renamed nets;
-- routed slew: 570 pins over 0.32 ns at SS on the request queues'
-  write-enable trees;
-- flat timing across both levels waits for a top run on its final
-  database.
+- setup at SS: -47.1 ps on 3 endpoints after one ECO round. Registers
+  behind clock gates take the clock up to 150 ps before the ungated ones
+  (the tree stage balances the gated branches coarsely), and a hold buffer
+  of 127.7 ps from the tree stage sits on the worst path. A second ECO round
+  on the first round's parasitics estimated +19.4 ps with 297 nets to route
+  again; it was stopped before routing for time and is not in the flow;
+- slew: 42 pins over 0.32 ns at SS, most at the first ECO round's own
+  `max_cap` buffers, whose new nets were routed long;
+- IR drop, a 'tool:' row: sign-off draws each slice's power at the middle of
+  its M5 supply pin shapes, so the drop along the slice's own 0.12 um strap
+  counts as the top's (2.79% / 3.72%). `make ir-landings` takes that
+  segment off and stands in: 1.80% / 1.45% against the top's 2.0%;
+- the ECO's strap-end cut (`strap_ends.tcl`) destroys every supply via
+  that overlaps a cut strap, a full-width rail's M1-M2 array among them;
+  the supply stage puts it back. The cut itself, and the grid's via rows
+  and M6 landings, belong in the floorplan stage's grid at the next run
+  from placement.
 
 The slice is signed off; the design as a whole is not.
 
@@ -117,8 +123,8 @@ needs Debian's `rumur`.
 | `make signoff` | both levels from RTL to GDS, `signoff run` on the slice and then the top, and `make own-checks` (several hours) |
 | `make slice-final slice-views slice-reports` | slice synthesis to GDS, its abstract and timing views (one corner a session), timing reports per corner and mode |
 | `make slice-eco` | the scripted ECO stage on the routed slice (not needed at this commit) |
-| `make top-final top-eco top-timing` | top synthesis to GDS with the slices merged, the ECO stage on the routed top, and the routed timing per corner and mode (needs the slice views) |
-| `make ir-sources` | the top's supply feed points for the IR check, `signoff/saury_top.sources.toml` (generated, committed) |
+| `make top-final top-eco top-timing` | top synthesis to GDS with the slices merged, the ECO and supply stages on the routed top (`7_eco`, `7_1_supply`, the database that sign-off reads), and the routed timing per corner and mode (needs the slice views) |
+| `make ir-sources` | the top's supply feed points for the IR check, on the supply stage's M9 straps, `signoff/saury_top.sources.toml` (generated, committed) |
 | `make own-checks` | flat timing, clock report, Vt shares, scan shift, four-state simulation, withdrawn-macro and layout checks on the final databases |
 | `make check-cases` | each own check on its bad input from `tests/cases`; passes only if every one fails |
 | `make model` | both Murphi models (outside CI) |
