@@ -222,6 +222,21 @@ bench's workload (302.6 mW of it the eight slices' own figure). Utilization
 of lines and 99.0% of branches; mutants 26 of 30 and 16 of 20, survivors
 3, 8, 12 and 24 (all) and 95, 96, 105 and 106 (control).
 
+The project's own checks on the two full runs (``make own-checks``): all
+pass but flat timing, which reads hold 12 ps worse at FF than the run on the
+slices' views::
+
+    corner mode   registers setup_wns   setup_tns  hold_wns    hold_tns  verdict
+    SS     func       43678     -47.1      -106.0       2.3         0.0  VIOLATED
+    SS     shift      43678     862.4         0.0       2.3         0.0  met
+    FF     func       43678     385.5         0.0      -7.8      -178.1  VIOLATED
+    FF     shift      43678    1014.6         0.0      -7.8      -178.1  VIOLATED
+
+The worst hold path runs from ``g_slice[4].u_slice/ar_user[4]`` to
+``u_ar_merge0.g_slice[2].u_receive.u_queue.tail[4]``. Clock report: the
+top's registers at 504.5 ps mean at SS (418.4 to 595.0 ps), skew 105.8 ps;
+SLVT 7.3% of the top's cells; ``ir_landings`` 1.80% / 1.45%.
+
 An earlier start of this run on the first ``7_1_supply`` was stopped once
 its DRC showed the landing wires (above); its other checks gave the same
 figures, and grid and lvs failed on the rail via array that the first

@@ -44,7 +44,7 @@ runs/09_top_eco.rst), unless the table names another run.
 | slice cells, utilization | 22,000 planned | 22,019 synthesized, 27,237 placed, 56.2% | slice full run |
 | slice outline | fixed | die 126.144 x 116.640 um, core 121.824 x 112.320 um | slice full run |
 | MISS_ENTRIES | 8 to 24 | 8 | RTL |
-| SLVT share | at most 35% | slice 12.3% | `make own-checks` |
+| SLVT share | at most 35% | slice 12.3%, top 7.3% | `make own-checks` |
 | coverage, lines / branches | at least 90% | slice 100 / 100%, top 98.9 / 99.0% | `signoff --only coverage` |
 | mutants, all / control | 26 of 30, 14 of 20 | slice 28 / 19, top 26 / 16 | `signoff --only mutants` |
 | references to the withdrawn fakeram_256x128 | none | none | `make check-withdrawn-all` |
@@ -60,7 +60,7 @@ runs/09_top_eco.rst), unless the table names another run.
 | top IR drop | at most 2.0% (top's share of 3%) | sign-off 2.79% (VDD) / 3.72% (VSS) at the slices' pin middles ('tool:' row); own check 1.80% / 1.45% at the slices' landings, 1.22% / 1.09% at the top's cells | top full run, `make ir-landings` |
 | top power, workload at TT | | 309.4 mW (302.6 mW in the eight slices) | top full run |
 | top utilization | | 77.0% with slices | top full run |
-| flat timing across both levels | no violation | see Status (`make flat-timing` on the two full runs) | `make own-checks` |
+| flat timing across both levels | no violation | setup SS -47.1 ps (func), +862.4 (shift); hold SS +2.3 ps, FF -7.8 ps (TNS -178 ps, slice AR outputs into the AR merges' receive queues) | `make own-checks` on the two full runs |
 
 ## Status
 
@@ -94,6 +94,11 @@ Open (each stands in `signoff/pending`):
   again; it was stopped before routing for time and is not in the flow;
 - slew: 42 pins over 0.32 ns at SS, most at the first ECO round's own
   `max_cap` buffers, whose new nets were routed long;
+- flat timing (`make flat-timing`, both netlists with each slice copy's
+  SPEF): hold at FF -7.8 ps (TNS -178 ps) from the slices' AR outputs into
+  the AR merges' receive queues, where the top's run on the slices' timing
+  views reads +4.3 ps; the views read hold about 12 ps better than flat
+  timing there, and the top's hold repair has no margin for it;
 - IR drop, a 'tool:' row: sign-off draws each slice's power at the middle of
   its M5 supply pin shapes, so the drop along the slice's own 0.12 um strap
   counts as the top's (2.79% / 3.72%). `make ir-landings` takes that
