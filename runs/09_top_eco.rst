@@ -236,9 +236,11 @@ The worst hold path runs from ``g_slice[4].u_slice/ar_user[4]`` to
 ``u_ar_merge0.g_slice[2].u_receive.u_queue.tail[4]``. Clock report: the
 top's registers at 504.5 ps mean at SS (418.4 to 595.0 ps), skew 105.8 ps;
 SLVT 7.3% of the top's cells; ``ir_landings`` 1.80% / 1.45%. The scan
-shift simulation of the top's final netlist through its 20 chains (Icarus,
-up to 2,675 flops a chain, one-hour time-out) had not finished when this
-record was written, so it has no result here.
+shift simulation of the top's final netlist passed through its 20 chains
+(up to 2,675 flops a chain)::
+
+    scan_shift: PASS, 20 chains, 2931 shifts
+    scan_shift: saury_top done in 1969 s
 
 An earlier start of this run on the first ``7_1_supply`` was stopped once
 its DRC showed the landing wires (above); its other checks gave the same
