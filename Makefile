@@ -10,10 +10,12 @@ SHELL := /bin/bash
 # touched file alone.
 STAMP := flow/common/stamp.sh
 export PLATFORM_DIR := build/platform
-YOSYS := yosys
-OPENROAD := openroad -no_init -exit -threads 4
+# Every stage's wall time and thread count go to build/times.txt
+TIMED = flow/common/timed.sh build/times.txt $@
+YOSYS = $(TIMED) 1 yosys
+OPENROAD = $(TIMED) 4 openroad -no_init -exit -threads 4
 SLICE_THREADS ?= 8
-SLICE_OPENROAD := THREADS=$(SLICE_THREADS) openroad -no_init -exit -threads $(SLICE_THREADS)
+SLICE_OPENROAD = THREADS=$(SLICE_THREADS) $(TIMED) $(SLICE_THREADS) openroad -no_init -exit -threads $(SLICE_THREADS)
 
 # Run-time kit
 PLATFORM_STAMP := $(PLATFORM_DIR)/.done
@@ -165,7 +167,7 @@ runs/images/saury_slice_routed.png: $(SLICE_FINAL).gds scripts/gds_png.py
 	mkdir -p runs/images
 	$(PYTHON_EXE) scripts/gds_png.py $< $@ 600
 
-runs/images/saury_top_routed.png: build/saury_top/7_1_supply.gds scripts/gds_png.py
+runs/images/saury_top_routed.png: $(TOP_FINAL).gds scripts/gds_png.py
 	mkdir -p runs/images
 	$(PYTHON_EXE) scripts/gds_png.py $< $@ 1000
 
@@ -175,3 +177,4 @@ pictures: runs/images/saury_slice_place.png runs/images/saury_top_place.png \
 
 include ci.mk
 include signoff.mk
+include flow/handoff.mk

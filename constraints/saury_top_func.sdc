@@ -20,6 +20,12 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
+# A slice's view is written from the slice's own late analysis, so its arcs already carry the 5%
+# late derate. The slices get no second late derate, and an early one of 0.95 / 1.05, which puts
+# their clock-to-output at FF where flat timing finds it (182 ps against 202 ps in the view).
+set slice_cells [get_cells -filter "ref_name == saury_slice" *]
+set_timing_derate -early 0.905 -cell_delay $slice_cells
+set_timing_derate -late 1.0 -cell_delay $slice_cells
 
 # Port budgets count from the mean clock arrival at the registers.
 source /opt/signoff/sdc.tcl
@@ -80,7 +86,9 @@ set_output_delay {*}$hclk_arrival -min 0 [get_ports {scan_out[19]}]
 # resets
 # rst_n and hresetn assert asynchronously into two-stage synchronizers, so they carry no input
 # delay. Their arrival at the synchronizers is bounded by one core period instead, and the hold
-# check is dropped because the synchronizer absorbs a release near the edge.
+# check is dropped because the synchronizer absorbs a release near the edge. hresetn also sets
+# cfg_hreadyout directly. That flop's input is 1 at the release edge too, unless a master starts a
+# transfer at that very edge.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 

@@ -1,99 +1,59 @@
 Saury-MW integration notes
 ==========================
 
-Saury-MW is delivered as one hard macro, ``saury_top``, with its eight
-``saury_slice`` partitions already placed inside it. Requests and the
-AHB-Lite port sit on its north edge, and the two AXI4 read-address masters,
-the two header fill returns and the scan outputs on its south edge. This page
-gives what the chip must provide around the block. The ports themselves are
-specified in the Saury-MW interface.
+Saury-MW is delivered as one hard macro, ``saury_top``, 570.780 um by
+285.390 um, with its eight ``saury_slice`` partitions already placed and
+routed inside it. Requests, the AHB-Lite port, both clocks, both resets and
+the scan inputs are on its north edge. The two AXI4 read-address masters, the
+two header fill returns and the scan outputs are on its south edge. This page
+gives what the chip must provide around the block and what comes with it.
+The ports themselves are specified in the Saury-MW interface.
 
 Clocks
 ------
 
-======  ====  ==================  ==============================================
-clock   port  functional          drives
-======  ====  ==================  ==============================================
-core    clk   850 MHz (1.176 ns)  requests, AR masters, fills, every slice
-fabric  hclk  400 MHz (2.5 ns)    AHB-Lite port only
-======  ====  ==================  ==============================================
+======  ====  ==================  ===============  =======================================
+clock   port  functional          scan shift       drives
+======  ====  ==================  ===============  =======================================
+core    clk   850 MHz (1.176 ns)  100 MHz (10 ns)  requests, AR masters, fills, every slice
+fabric  hclk  400 MHz (2.5 ns)    100 MHz (10 ns)  AHB-Lite port only
+======  ====  ==================  ===============  =======================================
 
-The two clocks are asynchronous to each other, and the chip's constraints
-must treat them as such (``set_clock_groups -asynchronous``). The only paths
-between them inside the block are the AHB crossing and the reset
-synchronizers, and every one of them is synchronized. Neither clock is
-divided or generated inside the block, so each port is timed to the clock
-that the chip supplies on the pin. Both clock pins are on the north edge.
+Both clocks come from the chip, and the two are asynchronous to each other
+in both modes. The chip's constraints must treat them as such
+(``set_clock_groups -asynchronous``). Inside the block the only paths between
+them are the AHB crossing and the reset synchronizers, and every one of them
+is synchronized. Neither clock is divided or generated inside the block, so
+each port is timed to the clock that the chip supplies on the pin. The block
+was timed with 35 ps of setup and 8 ps of hold uncertainty on both clocks. A
+chip clock with more jitter than that takes the difference from the port
+budgets below.
 
-In scan shift both clocks run at 100 MHz (10 ns).
-
-The block's clock trees start at its pins. Its Liberty model reports the
-insertion delay from each clock pin to the port registers, and the chip's
-tree should balance to that delay so that the port budgets below hold.
-
-Port budgets
-------------
-
-Each port is registered next to its pin, with two exceptions that the
-inside figures below must cover. ``m*_arready`` drives the load enables of
-the AR output registers directly, because an AXI master must see at the
-same edge whether its AR was taken. ``cfg_hsel``, ``cfg_htrans[1]`` and
-``cfg_hready`` are combined and go straight into the flops of
-``cfg_hreadyout`` and the AHB-Lite state, because the wait state starts in
-the first data-phase cycle. A budget is the share of the
-period that lies outside the block, as an input or output delay counted from
-the mean clock arrival at the block's port registers. Minimum input and
-output delays are 0 ns.
-
-===================================  ======  ===========  ==========  ===========
-ports                                clock   direction    outside     inside
-===================================  ======  ===========  ==========  ===========
-req*_valid, req*_data                clk     in           0.470 ns    0.671 ns
-req*_ready                           clk     out          0.590 ns    0.551 ns
-m*_arvalid and AR payload            clk     out          0.590 ns    0.551 ns
-m*_arready                           clk     in           0.530 ns    0.611 ns
-fill*_valid, fill*_data, id, resp    clk     in           0.530 ns    0.611 ns
-fill*_ready                          clk     out          0.590 ns    0.551 ns
-cfg_* inputs                         hclk    in           1.25 ns     1.215 ns
-cfg_* outputs                        hclk    out          1.25 ns     1.215 ns
-scan_in, scan_out (shift)            both    in and out   4.0 ns      5.965 ns
-===================================  ======  ===========  ==========  ===========
-
-The inside figure is the period less the outside delay and 35 ps of setup
-uncertainty. The block is timed with every input driven by
-BUFx2_ASAP7_75t_R and every output loaded with 5 fF, so a chip driver weaker
-than BUFx2 or a load above 5 fF must be covered by the chip's own share.
-``scan_en`` and ``test_mode`` are static in each mode and are not timed at
-speed.
+The block's clock trees start at its pins. Each slice has its own tree, and
+the top's tree delays its strip registers by the slices' insertion delay so
+that paths between the levels see little skew. The port budgets count from
+the mean clock arrival at the block's port registers, so the chip's tree
+should reach its own registers that much later than the block's pin. The
+figure is in the README's targets table (top clock arrival at SS).
 
 Resets
 ------
 
-``rst_n`` resets the core domain and ``hresetn`` the fabric domain. Both are
-active low and may be asserted asynchronously, because each goes through a
-two-stage synchronizer inside the block. Every other flop has a synchronous
-reset, so the clock must run while its reset is low.
+======== ======= ================================================================
+port     domain  behaviour
+======== ======= ================================================================
+rst_n    clk     active low, asserted asynchronously, released through two flops
+hresetn  hclk    active low, asserted asynchronously, released through two flops
+======== ======= ================================================================
 
-Each reset must stay low for at least 16 cycles of both clocks (40 ns at
-speed), so that every register is reset. A shorter core reset, such as a
-glitch on ``rst_n``, still ends an AHB-Lite access that waits across it with
-OKAY or ERROR, and an access that gets ERROR has no effect after the reset,
-so the bus never hangs.
+Every flop behind the synchronizers has a synchronous reset, so each clock
+must run while its reset is low. The one exception is ``cfg_hreadyout``,
+which ``hresetn`` sets directly, so that it reads 1 through every fabric
+reset. Each reset must stay low for at least 16 cycles of both clocks (40 ns
+at speed). The reset pins carry no input delay. Their arrival at the
+synchronizers is bounded by one core period (1.176 ns) and has no hold check.
 
-The memory network must be reset with the core domain. A core reset forgets
-every fetch in flight and withdraws any pending AR, so no fill for a read
-issued before a core reset may reach the block after it. The simplest way to
-meet this is to drive the network's reset from the same source as
-``rst_n``, released no earlier.
-
-The fabric domain may be reset alone, without disturbing traffic. The AHB
-master may start a transfer at any ``hclk`` edge after ``hresetn`` rises. A
-transfer that arrives while the block's synchronizer still holds the AHB
-logic in reset waits with ``cfg_hreadyout`` low and is then served
-normally.
-
-After ``rst_n`` rises, every surface is disabled and PREFETCH is 0. The
-usual start-up is:
+The usual start-up is:
 
 #. Assert both resets with both clocks running, then release them in either
    order.
@@ -101,11 +61,80 @@ usual start-up is:
    PREFETCH.
 #. Start requests once ``req*_ready`` is 1.
 
-After a core reset the slices clear their caches for 128 cycles, and
-requests taken meanwhile wait in the block. A request that is decoded
-before its surface's descriptor is written is taken but dropped.
-AHB-Lite accesses made while the core domain is in reset end with an ERROR
-response.
+After ``rst_n`` rises every surface is disabled and PREFETCH is 0.
+``req*_ready`` and ``fill*_ready`` are first 1 at the fourth ``clk`` edge
+(the fifth if the synchronizer goes metastable). Each slice then clears its
+cache for 128 cycles, and requests taken meanwhile wait in the block. A
+request decoded before its surface's descriptor is written is taken and
+dropped.
+
+The memory network must be reset with the core domain. A core reset forgets
+every fetch in flight and withdraws any pending AR, so no fill for a read
+issued before a core reset may reach the block after it. The simplest way to
+meet this is to drive the network's reset from the same source as
+``rst_n``, released no earlier.
+
+The fabric domain may be reset alone without disturbing traffic. The AHB
+master may start a transfer at any ``hclk`` edge after ``hresetn`` rises. A
+transfer that arrives while the block's synchronizer still holds the AHB
+logic in reset waits with ``cfg_hreadyout`` low and is then served normally.
+An AHB-Lite access sampled once ``rst_n`` has been low for 4 ``hclk`` cycles
+ends with ERROR, and one sampled 16 or more ``hclk`` cycles after ``rst_n``
+rises completes normally. A core reset of any length, even a glitch, ends a
+waiting access with OKAY or ERROR, and an access that gets ERROR has no
+effect after the reset, so the bus never hangs.
+
+Port budgets
+------------
+
+Every input and output is registered next to its pin, with two exceptions
+that the inside figures below must cover. ``m*_arready`` drives the load
+enables of the AR output registers directly, because an AXI master must see
+at the same edge whether its AR was taken. ``cfg_hsel``, ``cfg_htrans[1]``
+and ``cfg_hready`` are combined and go straight into the flops of
+``cfg_hreadyout`` and the AHB-Lite state, because the wait state starts in
+the first data-phase cycle. Ready outputs come from flops, so none depends on
+a valid input in the same cycle.
+
+A budget is the share of the period that lies outside the block, as an input
+or output delay counted from the mean clock arrival at the block's port
+registers. The inside figure is the period less the outside delay and 35 ps
+of setup uncertainty. Minimum input and output delays are 0 ns.
+
+===================================  ======  =====  ===========  ========  ========
+ports                                mode    clock  direction    outside   inside
+===================================  ======  =====  ===========  ========  ========
+req*_valid, req*_data                func    clk    in           0.470 ns  0.671 ns
+req*_ready                           func    clk    out          0.590 ns  0.551 ns
+m*_arvalid and AR payload            func    clk    out          0.590 ns  0.551 ns
+m*_arready                           func    clk    in           0.530 ns  0.611 ns
+fill*_valid, fill*_data, id, resp    func    clk    in           0.530 ns  0.611 ns
+fill*_ready                          func    clk    out          0.590 ns  0.551 ns
+cfg_* inputs                         func    hclk   in           1.25 ns   1.215 ns
+cfg_* outputs                        func    hclk   out          1.25 ns   1.215 ns
+scan_in[18:0], scan_en, test_mode    func    clk    in           0.470 ns  0.671 ns
+scan_out[18:0]                       func    clk    out          0.590 ns  0.551 ns
+scan_in[19], scan_out[19]            func    hclk   in and out   1.25 ns   1.215 ns
+every port but the clocks            shift   both   in and out   4.0 ns    5.965 ns
+===================================  ======  =====  ===========  ========  ========
+
+The block is timed with every input driven by BUFx2_ASAP7_75t_R and every
+output loaded with 5 fF, so a chip driver weaker than BUFx2 or a load above
+5 fF must be covered by the chip's own share. In functional mode
+``scan_en`` and ``test_mode`` are held at 0 and the chains are idle, but the
+scan ports stay timed with the budgets of their chain's clock.
+
+Some outputs never change and some inputs are never read. The chip may
+leave those outputs open and tie those inputs:
+
+=====================================  ==========  ===========================================
+ports                                  kind        reason
+=====================================  ==========  ===========================================
+m*_arsize, m*_arburst                  constant    every beat is 16 bytes and every burst INCR
+m*_arlen[7:4]                          constant    a burst has at most 16 beats
+m*_arid[4:3]                           constant    a slice's miss tracker has eight entries
+cfg_haddr[1:0], cfg_htrans[0]          unread      registers are words, SEQ is served as NONSEQ
+=====================================  ==========  ===========================================
 
 Memory network
 --------------
@@ -122,8 +151,33 @@ Memory network
   block drops the requests waiting on it and fetches the header again for
   later requests.
 
-Scan
-----
+Power
+-----
+
+The block has one supply pair, VDD and VSS, whose pins are the M9 straps of
+the top's grid, 1.6 um wide and 10 um apart for each net. The top's power
+uses M8 and M9 and its signals M1 to M7, so the chip routes nothing over the
+block. The grid was analysed with the supply fed at bump sites, 16 um pads on
+a 25 um checkerboard, with centres at x = 25 + 25c and y = 25 + 50r um from
+the block's lower-left corner. The pad at c + r even is VDD and the other
+VSS, which gives 66 of each. Each pad feeds the M9 straps of its net that run
+under it, at the pad's centre and 6 um either side. The points themselves are
+generated from the finished grid by ``make ir-sources`` and listed in
+``signoff/saury_top.sources.toml``. The chip's bumps, or its own grid, must
+land on the same straps at the same spacing or closer.
+
+Static IR drop is budgeted at 3% of the rail from those points, which is
+2.0% in the top's grid and 1.0% inside each slice, because the two drops add.
+At 0.63 V (SS) that is 12.6 mV and 6.3 mV. The chip must therefore deliver
+the nominal rail at the feed points, and any drop in the package or the
+chip's grid comes on top of the block's 3%. The slice meets its share. The
+top's share is still open at sign-off, and the README's targets table gives
+the current figures (top IR drop). The SRAM macros alone draw 72 mW in all
+(1.5 mW for each of 32 256x64 macros and 1.0 mW for each of 24 128x64
+macros). The block's power on the workload is in the same table.
+
+Scan and test mode
+------------------
 
 =========  =====  ==========================================================
 chains     clock  path
@@ -135,38 +189,101 @@ chains     clock  path
 =========  =====  ==========================================================
 
 ``scan_in[19:0]`` enter on the north edge and ``scan_out[19:0]`` leave on
-the south edge. In shift mode ``scan_en`` and ``test_mode`` are both 1.
-``scan_en`` selects the scan path of every flop and turns on every clock
-gate through its SE input. ``test_mode`` replaces each synchronized reset by
-its raw port, so that the tester controls reset directly, and it must stay 1
-through shift and capture. Hold ``rst_n`` and ``hresetn`` high during shift.
-The reset synchronizers are the only flops not on a chain. No chain crosses
-a clock.
+the south edge. Every flop except the reset synchronizers is on a chain, and
+no chain crosses a clock. In functional operation ``scan_en`` and
+``test_mode`` must be held at 0.
 
-Hard-macro views
-----------------
+In shift mode ``scan_en`` and ``test_mode`` are both 1. ``scan_en`` selects
+the scan path of every flop and turns on every clock gate through its SE
+input. ``test_mode`` replaces each synchronized reset by its raw port, so
+that the tester controls reset directly, and it must stay 1 through shift
+and capture. During shift the tester holds ``rst_n`` and ``hresetn`` high
+and every other functional input still. Those ports keep the 4.0 ns budget
+in the shift constraints only so that every port is timed.
 
-The block is handed over with these views, all built by the Makefile from a
-clean checkout:
+SRAM views
+----------
 
-=============  ==============================================================
-view           contents
-=============  ==============================================================
-GDS            the whole block with the eight slices merged in
-LEF            abstract with signal pins on the north and south edges,
-               VDD and VSS on M9 at the bump sites, and obstructions on
-               M1 to M9 over the whole area
-Liberty        timing models at SS, TT and FF in functional mode, with the
-               clock insertion delay to the port registers
-netlist        gate-level Verilog after scan stitching, with the slice as a
-               separate module
-SPEF           parasitics of the top and of the slice
-SDC            ``func`` and ``shift`` constraints with the port budgets above
-=============  ==============================================================
+Each slice holds four fakeram_256x64 and three fakeregfile_128x64 macros
+from the kit. Their Liberty views are typical only (0.7 V, 25 C) and are
+used at every corner, with a 10% derate against the 5% of the standard
+cells. Every timing figure that rests on the macros is therefore an
+estimate, and that includes the slice's timing models and, through the
+slices, the top's. For gate-level simulation the netlists need the project's
+behavioural models of both macros (``macros/fakeram_256x64.v`` and
+``macros/fakeregfile_128x64.v``), because the kit ships no usable model of
+the register file.
 
-The chip routes nothing over the block, because the block's own power uses
-M8 and M9 and its signals use M1 to M7. Static IR drop inside the block is
-held within 3% of the rail from the bump sites (2.0% in the top grid and 1.0%
-inside each slice), so the chip must deliver the nominal rail at those sites.
-The macros alone draw 72 mW (1.5 mW for each of 32 256x64 macros and 1.0 mW
-for each of 24 128x64 macros).
+Hand-off files
+--------------
+
+``make handoff`` writes the files below into ``build/handoff`` from the final
+database of each level, the stage that the make variable ``TOP_FINAL`` names
+for the top and ``SLICE_FINAL`` for the slice. It fails if any database is
+missing, and it reruns a stage of the flow only if that stage's inputs have
+changed. The file
+``MANIFEST`` beside them records, for every file, its corner or mode, its
+stage, its size and its SHA-256, and the commit of the checkout that wrote
+it (marked ``-dirty`` if the checkout had changes). The stages in the table
+are today's. The slice's abstract and timing models are the views that the
+top was built on.
+
+=======================  ==============  ==========  ========================================
+file                     corner or mode  stage       contents
+=======================  ==============  ==========  ========================================
+saury_top.gds            none            7_1_supply  whole block with the eight slices merged
+saury_slice.gds          none            6_final     one slice, as merged into the top
+saury_top.lef            none            7_1_supply  abstract of the top
+saury_slice.lef          none            6_final     abstract of the slice
+saury_top_ss.lib         SS, func        7_1_supply  timing model of the top
+saury_top_tt.lib         TT, func        7_1_supply  timing model of the top
+saury_top_ff.lib         FF, func        7_1_supply  timing model of the top
+saury_slice_ss.lib       SS, func        6_final     timing model of the slice
+saury_slice_tt.lib       TT, func        6_final     timing model of the slice
+saury_slice_ff.lib       FF, func        6_final     timing model of the slice
+saury_top.v              none            7_1_supply  netlist, each slice as a cell
+saury_slice.v            none            6_final     netlist of the slice
+saury_top.spef           SS, TT and FF   7_1_supply  parasitics of the top's own nets
+saury_slice.spef         SS, TT and FF   6_final     parasitics of one slice, for all eight
+saury_top_func.sdc       func            7_1_supply  constraints of the top
+saury_top_shift.sdc      shift           7_1_supply  constraints of the top
+saury_slice_func.sdc     func            6_final     constraints of the slice
+saury_slice_shift.sdc    shift           6_final     constraints of the slice
+=======================  ==============  ==========  ========================================
+
+Each abstract has its signal pins on M5 at the north and south edges, its
+VDD and VSS pins on their own layer (M9 for the top and M5 for the slice),
+and an obstruction over the whole area on every layer it uses, the supply
+layer included. Each timing model was written in a session with only its
+corner loaded, in functional mode, from constraints without a driving cell
+on the clock pins, because the model would count that driver into every arc.
+The kit has one set of extraction rules, so each level has one SPEF, and
+every corner uses it. The SDC files are the committed constraints as the
+final database was timed with them, written out by OpenSTA. Their port
+delays are given against the clock pin of the register nearest the mean
+clock arrival at all three corners, and their units are ps and fF. Note
+that in shift OpenSTA passes no clock through a clock gate whose SE input
+is held at 1, so with these constraints alone the registers behind the
+gates go untimed in that mode. The flow times them with a generated clock
+on each gate's output.
+
+What was not run or checked
+---------------------------
+
+* The top is not signed off. Setup at SS, slew and the top's IR drop are
+  open, and the README gives the status and the figures (Targets and
+  results, Status).
+* Flat timing across both levels finds hold misses at FF on the paths from
+  the slices' AR outputs into the top's AR merges, where the top's own run on
+  the slices' timing models passes.
+* The top's SS timing model gives ``clk`` a ``max_clock_tree_path`` below
+  its ``min_clock_tree_path``. The writer seems to leave a slice's own tree
+  out of one of the two, but this was not traced. The clock tree paths of
+  the top's models should not be used for balancing, and the clock arrival
+  in the README's targets table stands instead.
+* The top's timing models were not compared against its netlist and SPEF,
+  and no model or abstract has been tried in a chip-level run.
+* Only static IR drop was analysed.
+* The SRAM timing is typical only (see SRAM views).
+* The chains have been shifted in simulation on the final netlists. No
+  capture or test patterns have been run.

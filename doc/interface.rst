@@ -548,12 +548,12 @@ Core reset (``rst_n``) alone:
 
 Fabric reset (``hresetn``) alone:
 
-* From the first ``hclk`` edge after ``hresetn`` falls, ``cfg_hreadyout``
-  is 1, ``cfg_hresp`` is 0 and ``cfg_hrdata`` is 0, and they stay so until
-  a transfer is sampled. At power-up, when every flop starts at an unknown
-  value, this holds from the fourth ``hclk`` edge of the first reset on,
-  because the slave's short history of transfers sampled during the reset
-  release (see below) takes three edges to clear.
+* ``cfg_hreadyout`` is 1 while ``hresetn`` is low, from the moment it
+  falls and without a clock edge, as the AMBA AHB-Lite protocol
+  specification asks in its reset section. The pin sets that flop directly.
+  From the first ``hclk`` edge after ``hresetn`` falls, ``cfg_hresp`` and
+  ``cfg_hrdata`` are 0 too. All three stay so until a transfer is sampled.
+  This holds at power-up as well.
 * Only the AHB-Lite protocol logic and its half of the crossing are reset.
   Descriptors, PREFETCH, CONTROL, counters and all traffic on the request,
   AR and fill ports carry on unchanged, and no port's ready drops because

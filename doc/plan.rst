@@ -646,13 +646,33 @@ Clock tree
 ~~~~~~~~~~
 
 Each slice has its own tree from its ``clk`` pin, with an insertion delay of
-at most 250 ps at SS. The top's tree starts at the ``clk`` pin on the north
-edge and drives the eight slice clock pins and the strip registers. It is
-given each slice's insertion delay from the slice's timing model
-(``clock_tree_synthesis -insertion_delay``), so it delays the strip
-registers by the same amount and top-to-slice paths see little skew. Flat
-timing across both levels is the final judge. ``hclk`` has its own small
-tree in the north strip.
+at most 250 ps at SS. At the top, ``clk`` enters on the north edge and
+feeds two trees from root buffers beside the pin: one for the top's
+registers and a hand-built one for the eight slice clock pins.
+
+Most of the top's registers are gated: 119 clock gates hold about 7,000 of
+its 8,000 registers, up to 138 behind one gate. When the tree builder was
+given the gates as they came from synthesis, it put each gate's registers
+on a subtree of their own, about 150 ps after the ungated registers, and
+the delay buffers that then evened the groups out left 106 ps of register
+skew at SS on the routed top. The tree is therefore built leaf first. The
+registers are split by location into groups of at most 20 within 30 um.
+An ungated group gets a leaf buffer (BUFx4) at its middle, and a gated group
+gets its own copy of its clock gate (ICGx3, with the same enable), also at
+its middle. Gated and ungated registers then sit behind one stage of the
+same strength at the same depth, and the tree builder sees only the leaves
+as sinks (``clock_tree_synthesis -clk_nets``). Its branches still reach the
+leaves up to 90 ps apart, the ones near the pin first, so each cell that
+drives leaves gets delay buffers ahead of it until the branches agree to
+about 15 ps.
+
+The slice tree has four levels: a root beside the pin, a hub for each row,
+a buffer between each pair of slices and one beside each slice pin. The
+slices are first trimmed to the latest of them, and then delay at one of
+the two roots puts each slice's registers (its pin plus the mean insertion
+delay in its timing view) on the mean of the top's registers. Flat timing
+across both levels is the final judge. ``hclk`` has its own small tree in
+the north strip, built the same way.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -22,7 +22,7 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.hash | $(PLATFORM_STAMP)
 # floorplan, pins and power grid
 $(TOP)/2_floorplan.hash: $(TOP)/1_synth.v FORCE
 	@$(STAMP) $@ $(TOP)/1_synth.v $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) \
-	  flow/top/floorplan.tcl flow/top/pins.tcl flow/top/pdn.tcl flow/top/strips.tcl $(TOP_COMMON)
+	  flow/top/floorplan.tcl flow/top/pins.tcl flow/top/pdn.tcl flow/top/strap_ends.tcl flow/top/strips.tcl $(TOP_COMMON)
 
 $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.hash
 	NETLIST=$(TOP)/1_synth.v SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB=$(TOP_SLICE_LIB) ODB_OUT=$@ \
@@ -55,10 +55,10 @@ top-report: $(TOP)/reports/3_timing.txt
 # Back end: clock trees, routing, fill, GDS, routed timing and ECO
 # TOP_THREADS pins every OpenROAD run of these stages.
 TOP_THREADS ?= 4
-TOP_OPENROAD = openroad -no_init -exit -threads $(TOP_THREADS)
+TOP_OPENROAD = $(TIMED) $(TOP_THREADS) openroad -no_init -exit -threads $(TOP_THREADS)
 TOP_SHIFT_SDC := constraints/saury_top_shift.sdc
 TOP_SLICE_VIEWS := $(SLICE)/views/saury_slice_ss.lib $(SLICE)/views/saury_slice_tt.lib $(SLICE)/views/saury_slice_ff.lib
-TOP_SLICE_GDS ?= $(SLICE)/6_final.gds
+TOP_SLICE_GDS ?= $(SLICE_FINAL).gds
 TOP_BACK := flow/top/settings.tcl $(TOP_COMMON)
 TOP_ENV = THREADS=$(TOP_THREADS) SLICE_LIB_SS=$(SLICE)/views/saury_slice_ss.lib \
   SLICE_LIB_TT=$(SLICE)/views/saury_slice_tt.lib SLICE_LIB_FF=$(SLICE)/views/saury_slice_ff.lib
@@ -143,7 +143,7 @@ TOP_ECO_SPEF ?=
 TOP_ECO_SPEF_FILES := $(if $(TOP_ECO_SPEF),$(TOP_ECO_SPEF)/ss.spef $(TOP_ECO_SPEF)/ff.spef)
 
 $(TOP)/7_eco.hash: $(TOP)/6_final.odb FORCE
-	@$(STAMP) $@ $(TOP)/6_final.odb $(TOP_SLICE_VIEWS) $(TOP_FUNC_SDC) flow/top/eco.tcl flow/top/strap_ends.tcl flow/top/net_names.tcl $(TOP_BACK) $(TOP_ECO_SPEF_FILES)
+	@$(STAMP) $@ $(TOP)/6_final.odb $(TOP_SLICE_VIEWS) $(TOP_FUNC_SDC) flow/top/eco.tcl flow/top/net_names.tcl $(TOP_BACK) $(TOP_ECO_SPEF_FILES)
 
 $(TOP)/7_eco.odb: $(TOP)/7_eco.hash
 	$(TOP_ENV) ODB_IN=$(TOP)/6_final.odb SDC=$(TOP_FUNC_SDC) ODB_OUT=$@ \
@@ -153,32 +153,23 @@ $(TOP)/7_eco.odb: $(TOP)/7_eco.hash
 
 $(TOP)/7_eco.v $(TOP)/7_eco.def $(TOP)/7_eco.spef: $(TOP)/7_eco.odb ;
 
-# Supply via stacks cut back to the M6 width rule (only via definitions change)
-$(TOP)/7_1_supply.hash: $(TOP)/7_eco.odb FORCE
-	@$(STAMP) $@ $(TOP)/7_eco.odb $(TOP)/7_eco.spef flow/top/supply.tcl
+$(TOP)/7_eco_gds.hash: $(TOP)/7_eco.def FORCE
+	@$(STAMP) $@ $(TOP)/7_eco.def $(TOP_SLICE_LEF) $(TOP_SLICE_GDS) flow/top/gds.py
 
-$(TOP)/7_1_supply.odb: $(TOP)/7_1_supply.hash
-	ODB_IN=$(TOP)/7_eco.odb ODB_OUT=$@ NETLIST_OUT=$(TOP)/7_1_supply.v DEF_OUT=$(TOP)/7_1_supply.def \
-	$(TOP_OPENROAD) -log $(TOP)/logs/7_1_supply.log flow/top/supply.tcl
-	cp $(TOP)/7_eco.spef $(TOP)/7_1_supply.spef
-
-# Signal wires are the ECO's, and so are their parasitics
-$(TOP)/7_1_supply.v $(TOP)/7_1_supply.def $(TOP)/7_1_supply.spef: $(TOP)/7_1_supply.odb ;
-
-$(TOP)/7_1_gds.hash: $(TOP)/7_1_supply.def FORCE
-	@$(STAMP) $@ $(TOP)/7_1_supply.def $(TOP_SLICE_LEF) $(TOP_SLICE_GDS) flow/top/gds.py
-
-$(TOP)/7_1_supply.gds: $(TOP)/7_1_gds.hash
-	klayout -zz -rd in_def=$(TOP)/7_1_supply.def -rd out=$@ -rd platform=$(PLATFORM_DIR) \
+$(TOP)/7_eco.gds: $(TOP)/7_eco_gds.hash
+	klayout -zz -rd in_def=$(TOP)/7_eco.def -rd out=$@ -rd platform=$(PLATFORM_DIR) \
 	  -rd slice_lef=$(TOP_SLICE_LEF) -rd slice_gds=$(TOP_SLICE_GDS) -r flow/top/gds.py \
-	  > $(TOP)/logs/7_1_gds.log 2>&1 || { tail -20 $(TOP)/logs/7_1_gds.log; exit 1; }
-	tail -3 $(TOP)/logs/7_1_gds.log
+	  > $(TOP)/logs/7_eco_gds.log 2>&1 || { tail -20 $(TOP)/logs/7_eco_gds.log; exit 1; }
+	tail -3 $(TOP)/logs/7_eco_gds.log
+
+# The database that sign-off, the own checks and the hand-off read
+TOP_FINAL ?= $(TOP)/7_eco
 
 .PHONY: top-eco
-top-eco: $(TOP)/7_1_supply.odb $(TOP)/7_1_supply.gds
+top-eco: $(TOP_FINAL).odb $(TOP_FINAL).gds
 
 # Supply feed points for the IR check (committed as signoff/saury_top.sources.toml), on the M9
 # straps of the finished grid
 .PHONY: ir-sources
-ir-sources: $(TOP)/7_1_supply.odb
+ir-sources: $(TOP_FINAL).odb
 	ODB_IN=$< OUT=signoff/saury_top.sources.toml $(OPENROAD) -log $(TOP)/logs/ir_sources.log scripts/ir_sources.tcl

@@ -7,6 +7,7 @@
 // reset has ended.
 module saury_ahb_slave (
   input  logic        hclk,
+  input  logic        raw_rst_n,
   input  logic        rst_n,
 
   // AHB-Lite
@@ -53,6 +54,7 @@ module saury_ahb_slave (
   logic        reset_before;
   logic        early_start;
   logic [1:0]  early_taken;
+  logic        ready_next;
 
   saury_sync u_acknowledge_sync (
     .clk(hclk),
@@ -102,6 +104,32 @@ module saury_ahb_slave (
     early_taken <= {early_taken[0], early_start};
   end
 
+  // HREADYOUT is set straight from the reset pin, so it reads 1 through every
+  // reset, power-up included, while the rest of the protocol state still
+  // clears through the synchronized reset. A long reset flushes the history
+  // of early transfers before the pin rises.
+  always_comb begin
+    ready_next = cfg_hreadyout;
+    if (!rst_n) begin
+      ready_next = !(early_start || early_taken != 2'b00);
+    end else begin
+      case (state)
+        IDLE, ERROR_LAST: if (start) ready_next = 1'b0;
+        DECODE, WAIT: ;
+        CROSS: if (core_live_seen && acknowledge_seen) ready_next = 1'b1;
+        default: ready_next = 1'b1;
+      endcase
+    end
+  end
+
+  always_ff @(posedge hclk or negedge raw_rst_n) begin
+    if (!raw_rst_n) begin
+      cfg_hreadyout <= 1'b1;
+    end else begin
+      cfg_hreadyout <= ready_next;
+    end
+  end
+
   always_ff @(posedge hclk) begin
     if (!rst_n) begin
       cfg_hresp <= 1'b0;
@@ -109,10 +137,8 @@ module saury_ahb_slave (
       request <= 1'b0;
       if (early_start || early_taken != 2'b00) begin
         state <= DECODE;
-        cfg_hreadyout <= 1'b0;
       end else begin
         state <= IDLE;
-        cfg_hreadyout <= 1'b1;
       end
     end else begin
       cfg_hrdata <= 32'd0;
@@ -121,7 +147,6 @@ module saury_ahb_slave (
           cfg_hresp <= 1'b0;
           if (start) begin
             state <= DECODE;
-            cfg_hreadyout <= 1'b0;
           end else begin
             state <= IDLE;
           end
@@ -150,18 +175,15 @@ module saury_ahb_slave (
             request <= 1'b0;
           end else if (acknowledge_seen) begin
             state <= IDLE;
-            cfg_hreadyout <= 1'b1;
             cfg_hrdata <= response_rdata;
             request <= 1'b0;
           end
         end
         ERROR_FIRST: begin
           state <= ERROR_LAST;
-          cfg_hreadyout <= 1'b1;
         end
         default: begin
           state <= IDLE;
-          cfg_hreadyout <= 1'b1;
           cfg_hresp <= 1'b0;
         end
       endcase

@@ -278,6 +278,7 @@ module saury_top
 
   saury_ahb_slave u_ahb_slave (
     .hclk(hclk),
+    .raw_rst_n(hresetn),
     .rst_n(fabric_rst_n),
     .cfg_hsel(cfg_hsel),
     .cfg_haddr(cfg_haddr),

@@ -9,7 +9,7 @@ CHECK_OPENROAD := openroad -no_init -no_splash -exit -threads 2
 SLICE_CHECK_ODB ?= $(SLICE)/3_place.odb
 TOP_CHECK_ODB ?= $(TOP)/3_place.odb
 SLICE_FINAL_ODB ?= $(or $(SLICE_FINAL),$(SLICE)/6_final).odb
-TOP_FINAL_ODB ?= $(TOP)/7_1_supply.odb
+TOP_FINAL_ODB ?= $(TOP_FINAL).odb
 
 # Each routed database has its SPEF beside it. {vt} is the corner in lower case.
 SLICE_CHECK_SPEF ?= $(basename $(SLICE_CHECK_ODB)).spef
@@ -144,3 +144,20 @@ check-cases:
 	$(call expect_failure,ir_landings,python3 scripts/ir_landings.py tests/cases/ir_landings tests/cases/ir_landings/slice.lef \
 	  signoff/saury_top.limits.toml,at most)
 	echo "check-cases: every check failed on its bad input"
+
+# Pictures of the routed top, its signal routing and its clock trees, from
+# TOP_PICTURE_ODB into PICTURE_OUT
+TOP_PICTURE_ODB ?= $(TOP_FINAL_ODB)
+PICTURE_OUT ?= runs/images
+PICTURE_BOXES ?= $(OWN_CHECKS)/pictures
+PICTURE_STAGE = $(notdir $(basename $(TOP_PICTURE_ODB)))
+
+.PHONY: top-pictures
+top-pictures:
+	mkdir -p $(PICTURE_BOXES) $(PICTURE_OUT)
+	rm -f $(PICTURE_BOXES)/top_signals.boxes $(PICTURE_BOXES)/top_clock.boxes
+	ODB_IN=$(TOP_PICTURE_ODB) BOXES_DIR=$(PICTURE_BOXES) $(CHECK_OPENROAD) -python scripts/picture_boxes.py
+	$(PYTHON_EXE) scripts/picture_png.py signals $(PICTURE_BOXES)/top_signals.boxes \
+	  $(PICTURE_OUT)/top_routed_signals.png 1600 'saury_top $(PICTURE_STAGE), signal routing and standard cells'
+	$(PYTHON_EXE) scripts/picture_png.py clock $(PICTURE_BOXES)/top_clock.boxes \
+	  $(PICTURE_OUT)/top_clock_tree.png 1600 'saury_top $(PICTURE_STAGE), clock trees of clk and hclk'

@@ -25,3 +25,8 @@ uncertainty_ns = [0.008, 0.035]
 [power.macro_mw]
 fakeram_256x64 = 1.5
 fakeregfile_128x64 = 1.0
+
+# Outline at RTL freeze: 54% starting utilization over the core
+[[goal]]
+figure = "die_area_um2"
+max = 14714

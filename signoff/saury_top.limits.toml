@@ -81,3 +81,8 @@ max = 11
 [[goal]]
 figure = "bench_fill_latency_cycles"
 max = 11
+
+# Outline at RTL freeze: 2:1 die around two rows of four slices
+[[goal]]
+figure = "die_area_um2"
+max = 162895

@@ -140,6 +140,12 @@ static task ahb_write(logic [11:0] address, logic [31:0] data);
     fail($sformatf("AHB write %h to %h ended with %s", data, address, status == AHB_ERROR ? "ERROR" : "no response"));
     return;
   end
+  register_model_write(address, data);
+endtask
+
+static function void register_model_write(logic [11:0] address, logic [31:0] data);
+  logic [11:0] word;
+  word = {address[11:2], 2'b00};
   if (word < 12'h100) begin
     case (word[3:2])
       2'd0: model_base_low[word[7:4]] = data & 32'hffff_fff0;
@@ -149,6 +155,93 @@ static task ahb_write(logic [11:0] address, logic [31:0] data);
     endcase
   end else if (word == REG_PREFETCH) begin
     model_prefetch = data[3:0];
+  end
+endfunction
+
+static function logic [31:0] register_model_read(logic [11:0] address);
+  logic [11:0] word;
+  word = {address[11:2], 2'b00};
+  if (word < 12'h100) begin
+    case (word[3:2])
+      2'd0: return model_base_low[word[7:4]];
+      2'd1: return model_base_high[word[7:4]];
+      2'd2: return model_control[word[7:4]];
+      default: return 0;
+    endcase
+  end
+  if (word == REG_PREFETCH) return {28'd0, model_prefetch};
+  return 0;
+endfunction
+
+// back-to-back transfers
+// Each address phase is driven during the data phase before it, wait states included, as
+// an AHB-Lite master does, so it is sampled at the edge that ends the previous transfer.
+static function void batch_add(bit write, logic [11:0] address, logic [31:0] data, logic [2:0] size = HSIZE_WORD);
+  ahb_access_t access;
+  access.write = write;
+  access.address = address;
+  access.data = data;
+  access.size = size;
+  ahb_batch.push_back(access);
+endfunction
+
+static function void drive_address(ahb_access_t access);
+  ahb_hsel = 1;
+  ahb_htrans = HTRANS_NONSEQ;
+  ahb_haddr = access.address;
+  ahb_hwrite = access.write;
+  ahb_hsize = access.size;
+endfunction
+
+static task ahb_pipelined();
+  int address_slot;
+  int data_slot;
+  int waited;
+  bit ready;
+  ahb_batch_rdata.delete();
+  ahb_batch_status.delete();
+  ahb_batch_wait.delete();
+  ahb_batch_end.delete();
+  foreach (ahb_batch[i]) begin
+    ahb_batch_rdata.push_back(0);
+    ahb_batch_status.push_back(AHB_ABORTED);
+    ahb_batch_wait.push_back(0);
+    ahb_batch_end.push_back(0);
+  end
+  if (ahb_batch.size() == 0) return;
+  address_slot = 0;
+  data_slot = -1;
+  waited = 0;
+  @(negedge hclk);
+  drive_address(ahb_batch[0]);
+  while (data_slot >= 0 || address_slot < ahb_batch.size()) begin
+    if (data_slot >= 0) waited++;
+    ready = cfg_hreadyout;
+    if (ready) begin
+      if (data_slot >= 0) begin
+        ahb_batch_rdata[data_slot] = cfg_hrdata;
+        ahb_batch_status[data_slot] = cfg_hresp ? AHB_ERROR : AHB_OKAY;
+        ahb_batch_wait[data_slot] = waited;
+        ahb_batch_end[data_slot] = $realtime + HCLK_PERIOD_NS / 2.0;
+      end
+      data_slot = (address_slot < ahb_batch.size()) ? address_slot : -1;
+      address_slot++;
+      waited = 0;
+    end else if (waited > 400) begin
+      fail($sformatf("AHB access at %h never completed behind a pipelined address phase", ahb_batch[data_slot].address));
+      ahb_idle();
+      return;
+    end
+    @(negedge hclk);
+    if (!hresetn) begin
+      ahb_idle();
+      return;
+    end
+    if (ready) begin
+      if (address_slot < ahb_batch.size()) drive_address(ahb_batch[address_slot]);
+      else ahb_idle();
+      if (data_slot >= 0) ahb_hwdata = ahb_batch[data_slot].data;
+    end
   end
 endtask
 

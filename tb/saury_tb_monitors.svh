@@ -180,15 +180,17 @@ always @(posedge clk) begin
 end
 
 // AHB-Lite bus checks
-// The power-up reset is judged from its fourth edge on, because the slave's history of
-// transfers sampled during reset release starts unknown and takes three edges to clear.
+// At a rising edge the outputs still show what the previous edge left, so the edge
+// counted by fabric_low_edges = k judges the values after reset edge k. HREADYOUT is
+// set by the pin itself and is judged at every edge of the reset, the first included.
 always @(posedge hclk) begin
   if (!hresetn) begin
-    if (fabric_low_edges >= (fabric_power_up ? 3 : 2)) begin
-      if (!cfg_hreadyout || cfg_hresp || cfg_hrdata != 0)
-        bench::fail($sformatf("AHB outputs during fabric reset: hreadyout %b hresp %b hrdata %h", cfg_hreadyout,
-                       cfg_hresp, cfg_hrdata));
-    end
+    if (cfg_hreadyout !== 1'b1)
+      bench::fail($sformatf("AHB hreadyout %b at hclk edge %0d of a fabric reset", cfg_hreadyout,
+                            fabric_low_edges + 1));
+    if (fabric_low_edges >= 1 && (cfg_hresp !== 1'b0 || cfg_hrdata !== 32'd0))
+      bench::fail($sformatf("AHB outputs after hclk edge %0d of a fabric reset: hresp %b hrdata %h",
+                            fabric_low_edges, cfg_hresp, cfg_hrdata));
     ahb_data_phase = 0;
     ahb_data_first = 0;
     ahb_error_first = 0;
@@ -199,7 +201,9 @@ always @(posedge hclk) begin
     if (!ahb_error_first && cfg_hresp && cfg_hreadyout) bench::fail("AHB ERROR response without its first cycle");
     if (cfg_hresp && !ahb_data_phase) bench::fail("AHB hresp outside a data phase");
     if (cfg_hresp && cfg_hreadyout && cfg_hrdata != 0) bench::fail($sformatf("AHB hrdata %h on ERROR", cfg_hrdata));
-    if (!ahb_data_phase && !cfg_hreadyout && fabric_high_edges >= 2) bench::fail("AHB hreadyout low with no transfer");
+    if (cfg_hrdata !== 32'd0 && !(ahb_data_phase && ahb_data_read && cfg_hreadyout))
+      bench::fail($sformatf("AHB hrdata %h outside the completion of a read", cfg_hrdata));
+    if (!ahb_data_phase && cfg_hreadyout !== 1'b1) bench::fail($sformatf("AHB hreadyout %b with no transfer", cfg_hreadyout));
     if (ahb_data_first && cfg_hreadyout) bench::fail("AHB hreadyout high in the first cycle of a data phase");
     ahb_error_first = cfg_hresp && !cfg_hreadyout;
     ahb_data_first = 0;
@@ -207,13 +211,20 @@ always @(posedge hclk) begin
     if (cfg_hsel && cfg_htrans[1] && cfg_hready) begin
       ahb_data_phase = 1;
       ahb_data_first = 1;
+      ahb_data_read = !cfg_hwrite;
       ahb_fabric_edge = fabric_high_edges + 1;
       ahb_core_edge = bench::core_edge_ahead();
     end
     fabric_low_edges <= 0;
     fabric_high_edges <= fabric_high_edges + 1;
-    fabric_power_up <= 0;
   end
+end
+
+// HREADYOUT must rise with the reset pin, before any hclk edge
+always @(negedge hresetn) begin
+  #0.1;
+  if (!hresetn && cfg_hreadyout !== 1'b1)
+    bench::fail($sformatf("AHB hreadyout %b just after hresetn fell", cfg_hreadyout));
 end
 
 // watchdog

@@ -231,11 +231,25 @@ localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
 int ahb_last_wait = 0;
 realtime ahb_last_end = 0;
 
+// back-to-back transfers and their responses
+typedef struct packed {
+  logic        write;
+  logic [11:0] address;
+  logic [31:0] data;
+  logic [2:0]  size;
+} ahb_access_t;
+
+ahb_access_t ahb_batch [$];
+logic [31:0] ahb_batch_rdata [$];
+int ahb_batch_status [$];
+int ahb_batch_wait [$];
+realtime ahb_batch_end [$];
+
 // bus monitor
 int fabric_low_edges = 0;
 int fabric_high_edges = 0;
-bit fabric_power_up = 1;
 bit ahb_data_phase = 0;
+bit ahb_data_read = 0;
 bit ahb_data_first = 0;
 bit ahb_error_first = 0;
 
@@ -276,6 +290,7 @@ localparam int SURFACE_FLAT = 9;
 localparam int SURFACE_GRID = 10;
 localparam int SURFACE_CAP = 11;
 localparam int SURFACE_RACE = 12;
+localparam int SURFACE_SWEEP = 13;
 localparam int SURFACE_HUGE = 15;
 
 // cases from the reference model

@@ -273,12 +273,14 @@ static task test_workload();
   wait_sent();
   wait_idle(32, 8000, "the steady window");
 
-  // hit probes on cached headers
-  hit_probes = 16;
+  // Hit probes on cached headers, three on each slice, sent in clk cycles that differ
+  // modulo 3 so that a slice whose ready idles in a short cycle is met in every phase of it
+  hit_probes = 24;
   for (int i = 0; i < hit_probes; i++) begin
     logic [2:0] slice;
     slice = 3'(i);
-    isolated(i / 8, tile_request(SURFACE_PLAIN, tiles_x[slice][i], tiles_y[slice][i]), PROBE_HIT);
+    while (cycle % 3 != (i / 8)) @(posedge clk);
+    isolated((i / 8) % 2, tile_request(SURFACE_PLAIN, tiles_x[slice][i], tiles_y[slice][i]), PROBE_HIT);
   end
 
   // fill probes: the fill is held until the request waits at the replay head
@@ -1013,7 +1015,54 @@ static task test_commit_traffic();
       expect_fetch_count(fetch_mark, 3'(slice), index_of(SURFACE_PLAIN, slice ^ k, 8 + k), 2,
                          "a request after an invalidate with its fetch in flight");
   invalidate_against_old_fills();
+  walker_against_sweep();
   check_counters("commit_traffic");
+endtask
+
+// The walker of every slice waits at its cap on four held fetches while eleven more of its
+// tiles are cached in sets 85 to 95. The invalidate retires the four, and their fills are let
+// go as soon as the CONTROL write ends, early in the sweep. Walker lookups wait for the sweep,
+// so each of the eleven must miss and be fetched once. A lookup let in during the sweep would
+// hit a set not yet cleared and fetch nothing.
+static task walker_against_sweep();
+  logic [35:0] held [$];
+  int fetch_mark;
+  fill_delay_minimum = 2;
+  fill_delay_maximum = 4;
+  commit_descriptor(SURFACE_SWEEP, make_descriptor(36'h0_0000_0280, 256, 4));
+  write_prefetch(0);
+  for (int slice = 0; slice < 8; slice++) begin
+    isolated(slice % 2, tile_request(SURFACE_SWEEP, slice, 0));
+    for (int step = 5; step <= 15; step++) send(slice % 2, tile_request(SURFACE_SWEEP, slice + 8 * step, 0));
+  end
+  wait_sent();
+  wait_idle(32, 8000, "the warm-up before the sweep case");
+
+  // the walk from tile 0 of each slice stops at its cap after steps 1 to 4
+  for (int slice = 0; slice < 8; slice++)
+    for (int step = 1; step <= 4; step++) begin
+      fill_hold[index_of(SURFACE_SWEEP, slice + 8 * step, 0)] = 1;
+      held.push_back(index_of(SURFACE_SWEEP, slice + 8 * step, 0));
+    end
+  write_prefetch(15);
+  fetch_mark = fetch_log.size();
+  for (int slice = 0; slice < 8; slice++) send(slice % 2, tile_request(SURFACE_SWEEP, slice, 0));
+  wait_fetches(fetch_mark, 32);
+  wait_cycles(60);
+  if (fetch_log.size() != fetch_mark + 32)
+    fail($sformatf("sweep case: %0d walker fetches before the invalidate, expected 32 at the cap",
+                   fetch_log.size() - fetch_mark));
+
+  fetch_mark = fetch_log.size();
+  ahb_write(REG_CONTROL, 1);
+  foreach (held[i]) fill_hold.delete(held[i]);
+  wait_invalidate_done();
+  wait_idle(32, 8000, "the walk after the sweep");
+  for (int slice = 0; slice < 8; slice++)
+    for (int step = 5; step <= 15; step++)
+      expect_fetch_count(fetch_mark, 3'(slice), index_of(SURFACE_SWEEP, slice + 8 * step, 0), 1,
+                         $sformatf("walker step %0d after the sweep", step));
+  write_prefetch(0);
 endtask
 
 static function string cycle_list(int values [$]);
@@ -1282,6 +1331,55 @@ static task test_core_reset();
   wait_sent();
   check_counters("after a test-mode reset");
   short_core_resets();
+  core_reset_behind_access();
+endtask
+
+// A core reset as one access completes, with the next access already sampled behind it and
+// waiting for the crossing to clear. The first ends with OKAY. The second must end with ERROR
+// if it still waits once the reset has lasted four hclk cycles, so an OKAY whose completion
+// edge comes more than five cycles after the fall fails.
+static task core_reset_behind_access();
+  int responses [3];
+  responses = '{0, 0, 0};
+  for (int step = 0; step < 6; step++) begin
+    logic [31:0] value;
+    value = 32'h7100_0000 | (32'(step) << 4);
+    wait_core_settled();
+    ahb_batch.delete();
+    batch_add(1, base_low_address(9), value);
+    batch_add(0, base_low_address(9), 0);
+    fork
+      ahb_pipelined();
+      begin
+        @(negedge hclk);
+        wait (ahb_data_phase == 1);
+        @(negedge hclk);
+        while (!cfg_hreadyout) @(negedge hclk);
+        #(0.5 * step);
+        core_reset_assert();
+      end
+    join
+    if (ahb_batch_status[0] != AHB_OKAY)
+      fail($sformatf("write completing as the core reset fell ended with %s", response_name(ahb_batch_status[0])));
+    if (ahb_batch_status[1] == AHB_ABORTED)
+      fail("read waiting behind a write when the core reset fell never ended");
+    else if (ahb_batch_status[1] == AHB_OKAY && ahb_batch_end[1] > core_reset_fall + 5 * HCLK_PERIOD_NS)
+      fail($sformatf("read waiting behind a write ended with OKAY %0.2f ns after the core reset fell",
+                     ahb_batch_end[1] - core_reset_fall));
+    else if (ahb_batch_status[1] == AHB_OKAY && ahb_batch_rdata[1] != value && ahb_batch_rdata[1] != 0)
+      fail($sformatf("read waiting behind a write across a core reset returned %h, expected %h or 0",
+                     ahb_batch_rdata[1], value));
+    responses[ahb_batch_status[1]]++;
+    $display("core reset %0.1f ns after a completing write: the read behind it ended with %s after %0d hclk cycles",
+             0.5 * step, response_name(ahb_batch_status[1]), ahb_batch_wait[1]);
+    wait_cycles(40);
+    core_reset_release();
+    wait_request_ready();
+    wait_core_settled();
+    check_register_model("after a core reset behind an access");
+  end
+  $display("reads behind a completing write: %0d ended with OKAY and %0d with ERROR", responses[AHB_OKAY],
+           responses[AHB_ERROR]);
 endtask
 
 // Core reset pulses far below the specified minimum length, while an AHB access crosses to
@@ -1466,6 +1564,20 @@ static task test_fabric_reset();
   descriptor_window[SURFACE_MOVING] = 0;
   $display("write cut by the fabric reset %s", data == new_control ? "took effect" : "was dropped");
 
+  // a fabric reset in the first cycle of an ERROR response, with cfg_hresp already 1
+  fork
+    ahb_transfer(1, REG_PREFETCH, 32'h0000_0005, 3'd0, data, status);
+    begin
+      wait (cfg_hresp === 1'b1);
+      #0.3;
+      hresetn_level = 0;
+    end
+  join
+  repeat (18) @(posedge hclk);
+  #0.9;
+  hresetn_level = 1;
+  repeat (3) @(posedge hclk);
+
   // a staged base that a repeated commit would pick up
   ahb_write(base_low_address(SURFACE_MOVING), 32'h4444_4440);
   wait_cycles(400);
@@ -1589,6 +1701,53 @@ static task test_registers();
   ahb_check(REG_PREFETCH, 0, "PREFETCH after accesses of other sizes");
   ahb_check(base_low_address(3), 0, "DESC_BASE_LO(3) after accesses of other sizes");
 
+  // back-to-back transfers with wait states: a write and its read-back, a bad size in
+  // the stream, and runs of writes and of reads
+  wait_core_settled();
+  ahb_batch.delete();
+  for (int surface = 0; surface < 4; surface++) begin
+    batch_add(1, base_low_address(surface), 32'h1357_9bd0 ^ (32'(surface) << 8));
+    batch_add(0, base_low_address(surface), 0);
+  end
+  batch_add(1, base_low_address(3), 32'hdead_bee0, 3'd1);
+  batch_add(0, base_low_address(3), 0);
+  batch_add(0, REG_PREFETCH, 0, 3'd3);
+  for (int surface = 8; surface < 12; surface++) batch_add(1, base_high_address(surface), 32'h00a5_0000 | 32'(surface));
+  for (int surface = 8; surface < 12; surface++) batch_add(0, base_high_address(surface), 0);
+  batch_add(1, 12'h0fc, 32'hffff_ffff);
+  batch_add(0, 12'h0fc, 0);
+  batch_add(0, REG_CONTROL, 0);
+  batch_add(1, base_low_address(0), 32'h0246_8ac0);
+  batch_add(1, base_low_address(0), 32'h0fed_cba0);
+  batch_add(0, base_low_address(0), 0);
+  ahb_pipelined();
+  foreach (ahb_batch[i]) begin
+    ahb_access_t access;
+    logic [31:0] expected;
+    int expected_status;
+    access = ahb_batch[i];
+    expected_status = access.size == HSIZE_WORD ? AHB_OKAY : AHB_ERROR;
+    if (ahb_batch_status[i] != expected_status) begin
+      fail($sformatf("back-to-back %s %0d at %h ended with %s, expected %s", access.write ? "write" : "read", i,
+                     access.address, response_name(ahb_batch_status[i]), response_name(expected_status)));
+      continue;
+    end
+    if (expected_status == AHB_ERROR) continue;
+    if (ahb_batch_wait[i] > AHB_WAIT_LIMIT)
+      fail($sformatf("back-to-back access %0d at %h took %0d hclk cycles", i, access.address, ahb_batch_wait[i]));
+    if (access.write) begin
+      register_model_write(access.address, access.data);
+    end else begin
+      expected = register_model_read(access.address);
+      if (ahb_batch_rdata[i] !== expected)
+        fail($sformatf("back-to-back read %0d of %h returned %h, expected %h", i, access.address, ahb_batch_rdata[i],
+                       expected));
+    end
+  end
+  $display("back-to-back: %0d transfers, data phases of %0d to %0d hclk cycles", ahb_batch.size(),
+           ahb_batch_wait.min()[0], ahb_batch_wait.max()[0]);
+  check_register_model("after back-to-back transfers");
+
   // IDLE and BUSY transfers get a zero-wait OKAY and change nothing
   for (int kind = 0; kind < 2; kind++) begin
     ahb_transfer(1, REG_PREFETCH, 32'h0000_000b, HSIZE_WORD, data, status, 2'(kind));
@@ -1636,6 +1795,7 @@ endtask
 
 // a full miss tracker, then a full replay queue
 static task test_full_tracker();
+  int full_counts [$];
   int fetch_mark;
   int port_taken [2];
   int waiting [2];
@@ -1664,6 +1824,7 @@ static task test_full_tracker();
   if (fetch_log.size() - fetch_mark != 48) fail($sformatf("tracker full: %0d fetches, expected 48", fetch_log.size() - fetch_mark));
 
   // every slice in turn: 150 requests on one missing header fill its replay queue
+  full_counts.delete();
   for (int slice = 0; slice < 8; slice++) begin
     for (int port = 0; port < 2; port++) sent[port].delete();
     total = taken_count[0] + taken_count[1];
@@ -1681,6 +1842,7 @@ static task test_full_tracker();
     end
     wait_stalled(300, 4000);
     $display("slice %0d replay queue full: %0d requests taken", slice, taken_count[0] + taken_count[1] - total);
+    full_counts.push_back(taken_count[0] + taken_count[1] - total);
     if (senders_idle()) fail($sformatf("slice %0d replay queue full: the request ports took every request", slice));
     waiting[0] = taken_count[0] - port_taken[0];
     waiting[1] = taken_count[1] - port_taken[1];
@@ -1703,6 +1865,13 @@ static task test_full_tracker();
         fail($sformatf("slice %0d replay queue full: port %0d bursts out of order at %0d", slice, port, next));
     end
   end
+
+  // Every slice holds the same number of waiting requests, and the top's queues in front of
+  // each are alike, so the ports must stall after the same count for every slice
+  foreach (full_counts[slice])
+    if (full_counts[slice] != full_counts[0])
+      fail($sformatf("slice %0d replay queue full after %0d requests, slice 0 after %0d", slice, full_counts[slice],
+                     full_counts[0]));
 
   per_slice_tracker();
   per_slice_walker_cap();

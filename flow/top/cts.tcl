@@ -26,16 +26,122 @@ foreach inst [$block getInsts] {
 }
 puts "cts: clock pins of [llength $slices] slices held off the tree"
 
+# Leaf level
+# Every register hangs on a leaf cell of at most 20 registers within 30 um: a clock gate for gated
+# registers (each gate is cloned once per group of its registers and placed at the group's middle),
+# and a leaf buffer for the rest. Gated and ungated registers then sit at the same depth behind the
+# same kind of stage, and the tree builder balances the leaves' inputs alone. With one gate per
+# enable, the tree builder had put up to 138 registers behind a gate on a subtree of their own,
+# about 150 ps later than the ungated registers.
+set leaf_size 20
+set leaf_span 30.0
+set leaf_buffer BUFx4_ASAP7_75t_SL
+set leaf_gate ICGx3_ASAP7_75t_SL
+
+proc microns {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+# Splits ITERMS by location into groups of at most leaf_size, each within leaf_span (x plus y)
+proc leaf_groups {iterms} {
+  set count [llength $iterms]
+  set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$count == 1 || ($count <= $::leaf_size && $width + $height <= $::leaf_span * $::dbu)} {
+    return [list $iterms]
+  }
+  set parts [expr {max(2, ($count + $::leaf_size - 1) / $::leaf_size)}]
+  set keyed [lmap iterm $iterms x $xs y $ys {list [expr {$width >= $height ? $x : $y}] $iterm}]
+  set sorted [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+  set cut [expr {int(round(double($count) * ($parts / 2) / $parts))}]
+  return [concat [leaf_groups [lrange $sorted 0 $cut-1]] [leaf_groups [lrange $sorted $cut end]]]
+}
+
+proc place_at_middle {inst iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found load_x load_y
+    set x [expr {$x + $load_x}]
+    set y [expr {$y + $load_y}]
+  }
+  set count [llength $iterms]
+  $inst setLocation [expr {$x / $count - [[$inst getMaster] getWidth] / 2}] [expr {$y / $count}]
+  $inst setPlacementStatus PLACED
+}
+
+proc move_loads {iterms net} {
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+set leaf_count 0
+proc new_leaf {master input output source loads} {
+  set inst [odb::dbInst_create $::block $master clock_leaf_[incr ::leaf_count]]
+  place_at_middle $inst $loads
+  foreach pin [dict keys $input] {
+    [$inst findITerm $pin] connect [dict get $input $pin]
+  }
+  set net [odb::dbNet_create $::block [$inst getName]]
+  $net setSigType CLOCK
+  [$inst findITerm $output] connect $net
+  move_loads $loads $net
+  return $inst
+}
+
+set gate_master [[ord::get_db] findMaster $leaf_gate]
+set buffer_master [[ord::get_db] findMaster $leaf_buffer]
+set clock_roots {}
+foreach port {clk hclk} {
+  set net [[$block findBTerm $port] getNet]
+  lappend clock_roots [$net getName]
+  set registers {}
+  set gates {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    } else {
+      lappend registers $iterm
+    }
+  }
+  set buffers 0
+  foreach group [leaf_groups $registers] {
+    new_leaf $buffer_master [dict create A $net] Y $net $group
+    incr buffers
+  }
+  set gate_leaves 0
+  foreach gate $gates {
+    $gate swapMaster $gate_master
+    set gated [[$gate findITerm GCLK] getNet]
+    set loads [lsearch -all -inline -not -exact [$gated getITerms] [$gate findITerm GCLK]]
+    set groups [leaf_groups $loads]
+    place_at_middle $gate [lindex $groups 0]
+    set inputs [dict create]
+    foreach pin {CLK ENA SE} {
+      dict set inputs $pin [[$gate findITerm $pin] getNet]
+    }
+    foreach group [lrange $groups 1 end] {
+      new_leaf $gate_master $inputs GCLK $net $group
+    }
+    incr gate_leaves [llength $groups]
+  }
+  puts "cts: $port, [llength $registers] registers on $buffers leaf buffers, [llength $gates] clock gates as $gate_leaves leaves"
+}
+detailed_placement
+
 # Register trees, clk and hclk
-# With insertion delay on, the tree builder puts the clock gates on a tree of their own and delays
-# the ungated registers by 160 ps at the root to meet them. The two trees then part at the root,
-# and derates on 600 ps of unshared clock path doubled the hold misses. One tree serves both, and
-# the groups are evened out below.
+# The tree builder sees the leaves as its sinks and builds nothing below them.
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
-  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 40 \
-  -apply_ndr none -repair_clock_nets -dont_use_dummy_load -no_insertion_delay
+  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
+  -sink_clustering_levels 2 -apply_ndr none -repair_clock_nets -dont_use_dummy_load \
+  -clk_nets $clock_roots
 
 # Slice tree
 # A hand-built tree of four levels: a root beside the clk port, a hub for each row (the south one
@@ -51,10 +157,6 @@ proc clock_buffer {name master x y input} {
   $output setSigType CLOCK
   [$inst findITerm Y] connect $output
   return $output
-}
-
-proc microns {value} {
-  return [expr {double($value) / $::dbu}]
 }
 
 # Both trees start at a root buffer beside the clk port, so that delay put ahead of either root
@@ -163,99 +265,71 @@ foreach inst $slices pin $slice_pins {
   }
 }
 
-# Register groups
-# The tree builder leaves each clock gate's registers within a few picoseconds of each other, but
-# the ungated registers about 150 ps ahead of the gated ones. Each group gets delay buffers ahead
-# of it until its mean arrival meets the latest group's. A group is a clock gate (delay goes ahead
-# of its CLK pin) or the ungated registers of one leaf net (delay goes ahead of their clock pins
-# alone), so that no delay reaches another group. A first pass guesses the delay of a buffer, and
-# later ones measure it.
-proc clock_gate {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
-    set cell [$driver getInst]
-    if {[string match ICG* [[$cell getMaster] getName]]} { return $cell }
-    set input [$cell findITerm A]
-    if {$input eq "NULL"} break
-    set net [$input getNet]
-  }
-  if {$net eq "NULL" || [llength [$net getBTerms]] == 0 || [[lindex [$net getBTerms] 0] getName] ne "clk"} {
-    return "NULL"
-  }
-  return ""
+# Branch balance
+# The tree builder's branches reach the leaves up to 90 ps apart, the branches near the clk port
+# first. Each cell that drives leaves gets delay buffers ahead of it until the mean arrival at its
+# registers meets the latest branch's. A first pass guesses the delay of a buffer, and later ones
+# measure it.
+proc leaf_parent {pin} {
+  set leaf [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+  if {$leaf eq "NULL"} { return "" }
+  set leaf [$leaf getInst]
+  set input [$leaf findITerm [expr {[string match ICG* [[$leaf getMaster] getName]] ? "CLK" : "A"}]]
+  if {$input eq "NULL"} { return "" }
+  set driver [[$input getNet] getFirstOutput]
+  if {$driver eq "NULL"} { return "" }
+  return [$driver getInst]
 }
 
-# {group {arrival loads register}} at SS
-proc register_groups {} {
-  lassign [::clock_arrival::measure clk] name pins means
+# {parent {arrival input}} at SS
+proc branches {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
   set times {}
-  set loads {}
-  set sample {}
   dict for {pin corners} $pins {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    set gate [clock_gate $inst]
-    if {$gate eq "NULL"} continue
-    if {$gate ne ""} {
-      set group [$gate getName]
-      dict set loads $group [list [$gate findITerm CLK]]
-    } else {
-      set group [[[$inst findITerm CLK] getNet] getName]
-      dict lappend loads $group [$inst findITerm CLK]
-    }
-    dict lappend times $group [dict get $corners ss]
-    dict set sample $group [$inst getName]
+    set parent [leaf_parent $pin]
+    if {$parent eq ""} continue
+    dict lappend times [$parent getName] [dict get $corners ss]
   }
-  set groups {}
-  dict for {group values} $times {
-    dict set groups $group [list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
-      [dict get $loads $group] [dict get $sample $group]]
-  }
-  return $groups
-}
-
-proc register_arrivals {} {
-  lassign [::clock_arrival::measure clk] name pins means
   set found {}
-  dict for {pin corners} $pins {
-    dict set found [[sta::sta_to_db_inst [$pin instance]] getName] [dict get $corners ss]
+  dict for {parent values} $times {
+    dict set found $parent [list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+      [[$::block findInst $parent] findITerm A]]
   }
   return $found
 }
 
-set step 30e-12
-set groups [register_groups]
-set arrivals [lmap {group entry} $groups {lindex $entry 0}]
-set latest [tcl::mathfunc::max {*}$arrivals]
-for {set pass 0} {$pass < 4} {incr pass} {
-  puts [format "cts: %d register groups from %.1f to %.1f ps" [dict size $groups] \
-    [expr {[tcl::mathfunc::min {*}$arrivals] * 1e12}] [expr {[tcl::mathfunc::max {*}$arrivals] * 1e12}]]
-  set counts {}
-  dict for {group entry} $groups {
-    lassign $entry arrival loads register
-    set count [expr {int(($latest - $arrival) / $step + ($pass ? 0.5 : 0.0))}]
-    if {$count <= 0} continue
-    lassign [[lindex $loads 0] getAvgXY] found x y
-    for {set index 0} {$index < $count} {incr index} {
-      add_delay $loads [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+foreach clock {clk hclk} {
+  set step 15e-12
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set found [branches $clock]
+    set arrivals [lmap {parent entry} $found {lindex $entry 0}]
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    puts [format "cts: %s, %d branches from %.1f to %.1f ps" $clock [dict size $found] \
+      [expr {[tcl::mathfunc::min {*}$arrivals] * 1e12}] [expr {$latest * 1e12}]]
+    set counts {}
+    dict for {parent entry} $found {
+      lassign $entry arrival input
+      set count [expr {int(($latest - $arrival) / $step + ($pass ? 0.5 : 0.0))}]
+      if {$count <= 0} continue
+      lassign [$input getAvgXY] found_xy x y
+      for {set index 0} {$index < $count} {incr index} {
+        add_delay [list $input] [list [microns $x] [microns $y]]
+      }
+      dict set counts $parent [list $count $arrival]
     }
-    dict set counts $register [list $count $arrival]
+    if {![dict size $counts]} break
+    set total [tcl::mathop::+ {*}[lmap {parent entry} $counts {lindex $entry 0}]]
+    puts "cts: $clock, $total delay buffers ahead of [dict size $counts] branches"
+    estimate_parasitics -placement
+    set now [branches $clock]
+    set gained 0.0
+    dict for {parent entry} $counts {
+      set gained [expr {$gained + [lindex [dict get $now $parent] 0] - [lindex $entry 1]}]
+    }
+    set step [expr {max(5e-12, $gained / $total)}]
+    puts [format "cts: %.1f ps a delay buffer" [expr {$step * 1e12}]]
   }
-  if {![dict size $counts]} break
-  set total [tcl::mathop::+ {*}[lmap {register entry} $counts {lindex $entry 0}]]
-  puts "cts: $total delay buffers ahead of [dict size $counts] register groups"
-  estimate_parasitics -placement
-  set now [register_arrivals]
-  set gained 0.0
-  dict for {register entry} $counts {
-    set gained [expr {$gained + [dict get $now $register] - [lindex $entry 1]}]
-  }
-  set step [expr {max(5e-12, $gained / $total)}]
-  puts [format "cts: %.1f ps a delay buffer" [expr {$step * 1e12}]]
-  set groups [register_groups]
-  set arrivals [lmap {group entry} $groups {lindex $entry 0}]
 }
-puts [format "cts: register groups from %.1f to %.1f ps" [expr {[tcl::mathfunc::min {*}$arrivals] * 1e12}] \
-  [expr {[tcl::mathfunc::max {*}$arrivals] * 1e12}]]
 
 # Each round adds as many buffers as the last round's delay a buffer says are needed. The count is
 # capped, because a view with a wrong clock pin load can ask for a nanosecond.

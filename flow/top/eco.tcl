@@ -21,10 +21,6 @@ read_spef -corner ss $::env(SPEF_SS)
 read_spef -corner ff $::env(SPEF_FF)
 corner_summary "eco, routed"
 
-# Supply strap ends over slice pins
-source flow/top/strap_ends.tcl
-cut_strap_ends_at_pins
-
 # Cells as routed
 set before {}
 foreach inst [$block getInsts] {

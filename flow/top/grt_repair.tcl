@@ -20,6 +20,13 @@ corner_summary "global route"
 # Repair
 # As in the tree stage, scan enable and test mode are free for hold repair and held for setup.
 global_route -start_incremental
+
+# Long nets are buffered here, on the global routes, so that the new buffers are routed with the
+# rest and the routed top starts its ECO without slew or capacitance violations.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
 repair_timing -setup -setup_margin 5 -repair_tns 30 -skip_buffer_removal
 unset_case_analysis [get_ports {scan_en test_mode}]
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
@@ -32,6 +39,7 @@ global_route -end_incremental -allow_congestion \
 global_connect
 estimate_parasitics -global_routing
 corner_summary "global route, repaired"
+report_check_types -max_slew -max_capacitance -violators -scenes ss
 report_checks -path_delay max -scenes ss -group_path_count 5 -endpoint_path_count 1 -format end
 report_checks -path_delay max -scenes ss -digits 1 -fields {cap slew fanout}
 report_checks -path_delay min -scenes ff -group_path_count 5 -endpoint_path_count 1 -format end

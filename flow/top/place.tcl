@@ -133,8 +133,9 @@ proc legalize_outside_slices {} {
       incr moved
     }
     puts "place: $moved cells moved off the slices and out of the channels"
-    if {$moved == 0} return
+    # Buffers from the last repair are legalized here too, even when nothing moved.
     detailed_placement
+    if {$moved == 0} return
   }
   error "place: logic is still left in the channels"
 }
