@@ -82,6 +82,17 @@ slice-layout-checks:
 ir-landings:
 	python3 scripts/ir_landings.py $(FLAT_TOP_OUT)/ir $(SLICE_VIEWS)/saury_slice.lef signoff/saury_top.limits.toml
 
+# The slice's IR feed points where the top's M8 straps land on its M5 straps.
+# The north row (slices 0 to 3) gives the higher drop of the two landing patterns
+# in the slice's ir check, 0.59% and 0.68% against 0.56% and 0.65% on VDD and VSS.
+SLICE_IR_PLACEMENT ?= g_slice[0].u_slice
+
+.PHONY: slice-ir-sources
+slice-ir-sources:
+	SLICE_ODB=$(SLICE_FINAL_ODB) TOP_ODB=$(TOP_FINAL_ODB) PLACEMENT='$(SLICE_IR_PLACEMENT)' \
+	  OUT=signoff/saury_slice.sources.toml \
+	  openroad -python -no_splash -exit -threads 1 scripts/slice_ir_sources.py
+
 # All of the above on the final databases of both levels, one line each in
 # build/checks/summary.txt. Every check runs even after one has failed.
 OWN_CHECK_TARGETS := slice-layout-checks cell-shares check-withdrawn-all clock-report flat-timing ir-landings xcheck scan-shift

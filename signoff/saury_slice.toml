@@ -1,5 +1,5 @@
 # Saury-MW slice partition
-include = "signoff/saury_slice.limits.toml"
+include = ["signoff/saury_slice.limits.toml", "signoff/saury_slice.sources.toml"]
 design = "designs/saury_slice.json"
 
 [files]
