@@ -21,11 +21,11 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 # A slice's view is written from the slice's own late analysis, so its arcs already carry the 5%
-# late derate. The slices get no second late derate, and an early one of 0.95 / 1.05, which puts
-# their clock-to-output at FF where flat timing finds it (182 ps against 202 ps in the view).
+# late derate, and the early derate here must take that off as well: 0.95 / 1.05. At FF the view
+# gives 202 ps from clk to ar_valid and the slice's own early analysis 182 ps. The late derate
+# stays at 1.05 on the slices too, which counts it twice.
 set slice_cells [get_cells -filter "ref_name == saury_slice" *]
 set_timing_derate -early 0.905 -cell_delay $slice_cells
-set_timing_derate -late 1.0 -cell_delay $slice_cells
 
 # Port budgets count from the mean clock arrival at the registers.
 source /opt/signoff/sdc.tcl

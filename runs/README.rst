@@ -27,6 +27,7 @@ run  level   stage reached          WNS (ns)   TNS (ns)    hold (ns)   overflow 
 16   top     final, nets renamed    -0.0646    -3.659      -0.0117 FF  0         5                      09_top_eco.rst
 17   top     ECO, routed, extracted -0.0476    -0.1087     +0.0050 FF  0         0                      09_top_eco.rst
 18   top     full sign-off, OPEN    -0.0471    -0.106      +0.0043 FF  0         0                      09_top_eco.rst
+19   slice   full sign-off, PASS    +0.0305    0           +0.0075 FF  0         0      3,982 (56.2%)   10_slice_ir_landings.rst
 ===  ======  =====================  =========  ==========  ==========  ========  =====  ==============  ===========================
 
 Run 6 is the slice's clock tree, routing and fill on the scripts of commit

@@ -1,6 +1,6 @@
 name,figure,value
 saury_slice,bench_bursts_per_cycle,2
-saury_slice,bench_cycles,3448
+saury_slice,bench_cycles,3739
 saury_slice,bench_fill_latency_cycles,7
 saury_slice,bench_hit_latency_cycles,10
 saury_slice,bench_requests_per_cycle,2
@@ -11,7 +11,7 @@ saury_slice,excepted_endpoints,0
 saury_slice,exceptions,4
 saury_slice,hold_slack_ns,0.007512
 saury_slice,period_ns,1.176
-saury_slice,power_mw,37.8254
+saury_slice,power_mw,37.7758
 saury_slice,setup_slack_ns,0.030502
 saury_slice,synth_cells,22019
 saury_slice,timed_endpoints,18970

@@ -369,27 +369,29 @@ foreach pin $slice_pins {
 corner_summary "cts, before repair"
 
 # Repair
-# Scan enable and test mode are free for electrical and hold repair, so that the shift paths get
-# their hold buffers in the same pass, and held at 0 for setup repair. The HB delay cells are freed
-# for hold only.
+# Scan enable is free for electrical and hold repair, so that the shift paths get their hold
+# buffers in the same pass, and held at 0 for setup repair. Test mode stays at 0 for hold: it is
+# held in both modes, and freed it made the reset multiplexer's trunk a hold path from the
+# test_mode port, whose hold buffer cost the reset paths 150 ps of setup. The HB delay cells are
+# freed for hold only.
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-unset_case_analysis [get_ports {scan_en test_mode}]
+unset_case_analysis [get_ports scan_en]
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $hold_margin
 set_platform_dont_use
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+set_case_analysis 0 [get_ports scan_en]
 
 # Hold buffers that land on a shared driver can cost a clock gate's enable its setup slack, so
 # setup is repaired once more, keeping the hold buffers, and then the hold that its resizing cost.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
-unset_case_analysis [get_ports {scan_en test_mode}]
+unset_case_analysis [get_ports scan_en]
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $hold_margin
 set_platform_dont_use
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
 global_connect

@@ -133,9 +133,16 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_design -slew_margin 20 -cap_margin 10
 corner_summary "eco, slew repaired"
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+
+# Hold is repaired with the slices' clock-to-output where flat timing puts it. At FF, slice 4's
+# ar_user[25] leaves 175 ps after its clk pin in flat timing and 189 ps in the view with the SDC's
+# early derate of 0.905, so the repair takes 0.84 and the SDC's value comes back for the reports.
+set slice_cells [get_cells -filter "ref_name == saury_slice" *]
+set_timing_derate -early 0.84 -cell_delay $slice_cells
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $hold_margin
 set_platform_dont_use
+set_timing_derate -early 0.905 -cell_delay $slice_cells
 corner_summary "eco, repaired"
 
 # Legalize new and resized cells only

@@ -18,7 +18,7 @@ estimate_parasitics -global_routing
 corner_summary "global route"
 
 # Repair
-# As in the tree stage, scan enable and test mode are free for hold repair and held for setup.
+# As in the tree stage, scan enable is free for hold repair and held for setup.
 global_route -start_incremental
 
 # Long nets are buffered here, on the global routes, so that the new buffers are routed with the
@@ -28,11 +28,11 @@ repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 repair_timing -setup -setup_margin 5 -repair_tns 30 -skip_buffer_removal
-unset_case_analysis [get_ports {scan_en test_mode}]
+unset_case_analysis [get_ports scan_en]
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 5
 set_platform_dont_use
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $reports/5_2_congestion.rpt -verbose
