@@ -1,5 +1,5 @@
 # Full sign-off: both levels from RTL to GDS, the sign-off command at each
-# level, then the project's own checks. The slice runs first, because the
+# level, the project's own checks and the hand-off views. The slice runs first, because the
 # top's levels check reads the slice's run.
 
 SIGNOFF_CORES ?= 8
@@ -19,4 +19,5 @@ signoff:
 	$(MAKE) --no-print-directory signoff-slice || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status

@@ -142,28 +142,38 @@ top-timing: $(TOP_CORNER_REPORTS)
 TOP_ECO_SPEF ?=
 TOP_ECO_SPEF_FILES := $(if $(TOP_ECO_SPEF),$(TOP_ECO_SPEF)/ss.spef $(TOP_ECO_SPEF)/ff.spef)
 
-$(TOP)/7_eco.hash: $(TOP)/6_final.odb FORCE
-	@$(STAMP) $@ $(TOP)/6_final.odb $(TOP_SLICE_VIEWS) $(TOP_FUNC_SDC) flow/top/eco.tcl flow/top/net_names.tcl $(TOP_BACK) $(TOP_ECO_SPEF_FILES)
+# One ECO round: $(1) the stage, $(2) the database it starts from, $(3) the SPEF it repairs on
+# (SS and FF), $(4) further inputs of its stamp
+define eco_round
+$$(TOP)/$(1).hash: $(2).odb FORCE
+	@$$(STAMP) $$@ $(2).odb $$(TOP_SLICE_VIEWS) $$(TOP_FUNC_SDC) flow/top/eco.tcl flow/top/net_names.tcl $$(TOP_BACK) $(4)
 
-$(TOP)/7_eco.odb: $(TOP)/7_eco.hash
-	$(TOP_ENV) ODB_IN=$(TOP)/6_final.odb SDC=$(TOP_FUNC_SDC) ODB_OUT=$@ \
-	NETLIST_OUT=$(TOP)/7_eco.v DEF_OUT=$(TOP)/7_eco.def SPEF_OUT=$(TOP)/7_eco.spef LOG=$(TOP)/logs/7_eco.log \
-	$(if $(TOP_ECO_SPEF),SPEF_SS=$(TOP_ECO_SPEF)/ss.spef SPEF_FF=$(TOP_ECO_SPEF)/ff.spef,SPEF_SS=$(TOP)/6_final.spef SPEF_FF=$(TOP)/6_final.spef) \
-	$(TOP_OPENROAD) -log $(TOP)/logs/7_eco.log flow/top/eco.tcl
+$$(TOP)/$(1).odb: $$(TOP)/$(1).hash
+	$$(TOP_ENV) ODB_IN=$(2).odb SDC=$$(TOP_FUNC_SDC) ODB_OUT=$$@ \
+	NETLIST_OUT=$$(TOP)/$(1).v DEF_OUT=$$(TOP)/$(1).def SPEF_OUT=$$(TOP)/$(1).spef LOG=$$(TOP)/logs/$(1).log \
+	$(3) $$(TOP_OPENROAD) -log $$(TOP)/logs/$(1).log flow/top/eco.tcl
 
-$(TOP)/7_eco.v $(TOP)/7_eco.def $(TOP)/7_eco.spef: $(TOP)/7_eco.odb ;
+$$(TOP)/$(1).v $$(TOP)/$(1).def $$(TOP)/$(1).spef: $$(TOP)/$(1).odb ;
 
-$(TOP)/7_eco_gds.hash: $(TOP)/7_eco.def FORCE
-	@$(STAMP) $@ $(TOP)/7_eco.def $(TOP_SLICE_LEF) $(TOP_SLICE_GDS) flow/top/gds.py
+$$(TOP)/$(1)_gds.hash: $$(TOP)/$(1).def FORCE
+	@$$(STAMP) $$@ $$(TOP)/$(1).def $$(TOP_SLICE_LEF) $$(TOP_SLICE_GDS) flow/top/gds.py
 
-$(TOP)/7_eco.gds: $(TOP)/7_eco_gds.hash
-	klayout -zz -rd in_def=$(TOP)/7_eco.def -rd out=$@ -rd platform=$(PLATFORM_DIR) \
-	  -rd slice_lef=$(TOP_SLICE_LEF) -rd slice_gds=$(TOP_SLICE_GDS) -r flow/top/gds.py \
-	  > $(TOP)/logs/7_eco_gds.log 2>&1 || { tail -20 $(TOP)/logs/7_eco_gds.log; exit 1; }
-	tail -3 $(TOP)/logs/7_eco_gds.log
+$$(TOP)/$(1).gds: $$(TOP)/$(1)_gds.hash
+	klayout -zz -rd in_def=$$(TOP)/$(1).def -rd out=$$@ -rd platform=$$(PLATFORM_DIR) \
+	  -rd slice_lef=$$(TOP_SLICE_LEF) -rd slice_gds=$$(TOP_SLICE_GDS) -r flow/top/gds.py \
+	  > $$(TOP)/logs/$(1)_gds.log 2>&1 || { tail -20 $$(TOP)/logs/$(1)_gds.log; exit 1; }
+	tail -3 $$(TOP)/logs/$(1)_gds.log
+endef
+
+TOP_ECO_SPEF_ARGS := $(if $(TOP_ECO_SPEF),SPEF_SS=$(TOP_ECO_SPEF)/ss.spef SPEF_FF=$(TOP_ECO_SPEF)/ff.spef,SPEF_SS=$(TOP)/6_final.spef SPEF_FF=$(TOP)/6_final.spef)
+$(eval $(call eco_round,7_eco,$(TOP)/6_final,$(TOP_ECO_SPEF_ARGS),$(TOP_ECO_SPEF_FILES)))
+
+# A second round on the first round's own extraction: the first round's clock resizing and
+# rewiring move the routed timing by tens of picoseconds from what it repaired against.
+$(eval $(call eco_round,7_2_eco,$(TOP)/7_eco,SPEF_SS=$(TOP)/7_eco.spef SPEF_FF=$(TOP)/7_eco.spef,$(TOP)/7_eco.spef))
 
 # The database that sign-off, the own checks and the hand-off read
-TOP_FINAL ?= $(TOP)/7_eco
+TOP_FINAL ?= $(TOP)/7_2_eco
 
 .PHONY: top-eco
 top-eco: $(TOP_FINAL).odb $(TOP_FINAL).gds

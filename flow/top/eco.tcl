@@ -30,45 +30,69 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Clock leaf slew
-# The tree stage's delay buffers (BUFx2) end some chains on a whole leaf net: routed, 15 of them
-# drove 10 to 16 registers each at up to 109 ps of slew at SS (82 ps at TT, against 60). Each driver
-# of a register clock pin over 70 ps at SS gets the next larger buffer, until none is over.
-set leaf_sizes {BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+# Clock slew
+# Routed, some of the tree stage's delay buffers (BUFx2) and leaf cells drive longer wires than the
+# placement estimated: in one build a BUFx2 at the foot of a branch took 101 ps and left that
+# branch 45 ps behind the others. Every cell that drives a clock pin (a register's, a leaf's or a
+# tree buffer's) at over 70 ps of slew at SS gets the next larger size of its kind, until none is
+# over. This shortens the late branches and leaves the early ones as they are.
+set buffer_sizes {BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
   BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-proc repair_leaf_slew {limit} {
-  set db [ord::get_db]
-  set block [ord::get_db_block]
-  set resized 0
-  for {set round 0} {$round < [llength $::leaf_sizes]} {incr round} {
-    set drivers {}
-    foreach pin [all_registers -clock_pins] {
-      if {[get_property $pin slew_max] <= $limit} continue
-      set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
-      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+set gate_sizes {ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
+
+proc clock_pins {} {
+  set pins [all_registers -clock_pins]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match clock_* [$net getName]]} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
+        lappend pins [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
     }
-    if {[dict size $drivers] == 0} break
-    foreach name [dict keys $drivers] {
-      set inst [$block findInst $name]
-      set size [lsearch -exact $::leaf_sizes [[$inst getMaster] getName]]
-      if {$size < 0 || $size + 1 >= [llength $::leaf_sizes]} {
-        puts "eco: clock leaf driver $name ([[$inst getMaster] getName]) left as it is"
+  }
+  return [lsort -unique $pins]
+}
+
+proc slow_clock_drivers {pins limit} {
+  set drivers {}
+  foreach pin $pins {
+    if {[get_property $pin slew_max] <= $limit} continue
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
+    if {$driver eq ""} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    dict set drivers [$inst getName] $inst
+  }
+  return $drivers
+}
+
+proc repair_clock_slew {limit} {
+  set db [ord::get_db]
+  set pins [clock_pins]
+  set resized 0
+  set kept {}
+  for {set round 0} {$round < 6} {incr round} {
+    set drivers [slow_clock_drivers $pins $limit]
+    set changed 0
+    dict for {name inst} $drivers {
+      set master [[$inst getMaster] getName]
+      set sizes [expr {[string match ICG* $master] ? $::gate_sizes : $::buffer_sizes}]
+      set size [lsearch -exact $sizes $master]
+      if {$size < 0 || $size + 1 >= [llength $sizes]} {
+        dict set kept $name $master
         continue
       }
-      $inst swapMaster [$db findMaster [lindex $::leaf_sizes [expr {$size + 1}]]]
+      $inst swapMaster [$db findMaster [lindex $sizes [expr {$size + 1}]]]
       incr resized
+      incr changed
     }
+    if {$changed == 0} break
   }
-  puts "eco: $resized clock leaf drivers resized, [leaf_slew_over $limit] register clock pins over $limit ps at SS"
-}
-proc leaf_slew_over {limit} {
-  set over 0
-  foreach pin [all_registers -clock_pins] {
-    if {[get_property $pin slew_max] > $limit} { incr over }
+  dict for {name master} $kept {
+    puts "eco: clock driver $name ($master) left as it is"
   }
-  return $over
+  puts "eco: $resized clock drivers resized, [dict size [slow_clock_drivers $pins $limit]] still over $limit ps at SS"
 }
-repair_leaf_slew 70
+repair_clock_slew 70
 
 # Slice clock balance
 # The tree stage balances the slices against the top's registers on estimated wires. Delay buffers
@@ -255,7 +279,7 @@ extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_pattern
 write_spef $::env(SPEF_OUT)
 read_spef -corner ss $::env(SPEF_OUT)
 read_spef -corner ff $::env(SPEF_OUT)
-puts "eco: [leaf_slew_over 70] register clock pins over 70 ps at SS, extracted"
+puts "eco: [dict size [slow_clock_drivers [clock_pins] 70]] clock drivers over 70 ps at SS, extracted"
 corner_summary "eco, extracted"
 report_checks -path_delay max -scenes ss -digits 1
 report_checks -path_delay min -scenes ff -digits 1
