@@ -162,18 +162,14 @@ runs/images/%_place.png: build/%/3_place.odb scripts/layout_boxes.tcl scripts/la
 	ODB_IN=$< BOXES_OUT=build/$*/reports/3_place.boxes $(OPENROAD) -log build/$*/logs/picture.log scripts/layout_boxes.tcl
 	$(PYTHON_EXE) scripts/layout_png.py build/$*/reports/3_place.boxes $@ $(if $(filter saury_top,$*),1000,600)
 
-# Routed levels, metals only, from the final GDS (the top's is its ECO's)
+# The routed slice, metals only, from its final GDS
 runs/images/saury_slice_routed.png: $(SLICE_FINAL).gds scripts/gds_png.py
 	mkdir -p runs/images
 	$(PYTHON_EXE) scripts/gds_png.py $< $@ 600
 
-runs/images/saury_top_routed.png: $(TOP_FINAL).gds scripts/gds_png.py
-	mkdir -p runs/images
-	$(PYTHON_EXE) scripts/gds_png.py $< $@ 1000
-
 .PHONY: pictures
 pictures: runs/images/saury_slice_place.png runs/images/saury_top_place.png \
-  runs/images/saury_slice_routed.png runs/images/saury_top_routed.png
+  runs/images/saury_slice_routed.png top-pictures
 
 include ci.mk
 include signoff.mk

@@ -219,17 +219,15 @@ dict for {name net} $touched {
 global_route -end_incremental -allow_congestion
 
 # The router can still stop on DRT-1231 at a pin of a net that it has to rip up. Once, the wires
-# of every net within 3 um of each such pin (read from this stage's log) are destroyed too, and
+# of every net within 3 um of each such pin are destroyed too, and
 # the router starts again from the incremental global route.
-proc stuck_in_log {} {
-  set handle [open $::env(LOG)]
-  set text [read $handle]
-  close $handle
+proc stuck_in {text} {
   return [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text]
 }
 proc destroy_wires_near {pin_name reach} {
   set block [ord::get_db_block]
   set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL"} { set iterm [$block findITerm [string map {\\ {}} $pin_name]] }
   if {$iterm eq "NULL"} { error "eco: no pin $pin_name" }
   set box [[$iterm getInst] getBBox]
   set margin [expr {round($reach * [$block getDefUnits])}]
@@ -249,9 +247,14 @@ proc destroy_wires_near {pin_name reach} {
   }
   puts "eco: $destroyed more nets rewired near $pin_name"
 }
-if {[catch {detailed_route -verbose 1} message]} {
+# The router's messages are read from a tee, because the stage's log file is not yet flushed when
+# the router stops.
+utl::teeStringBegin
+set failed [catch {detailed_route -verbose 1} message]
+set router_messages [utl::teeStringEnd]
+if {$failed} {
   set stuck {}
-  foreach {match pin} [stuck_in_log] { lappend stuck $pin }
+  foreach {match pin} [stuck_in $router_messages] { lappend stuck $pin }
   if {![llength $stuck]} { error "eco: detailed_route stopped: $message" }
   foreach pin [lsort -unique $stuck] { destroy_wires_near $pin 3.0 }
   detailed_route -verbose 1
