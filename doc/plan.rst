@@ -778,6 +778,19 @@ sign-off runs of the slice, with 100% of lines and branches covered in the
 slice and 98.9% at the top. A later RTL change needs a reason from a
 report, a review or a failing test, and is listed here with it.
 
+Changes since the freeze:
+
+=========  ==========================================  ==================================
+commit     change                                      reason
+=========  ==========================================  ==================================
+d459248    ``cfg_hreadyout`` set directly by           the AMBA AHB-Lite protocol
+           ``hresetn``, so that it is 1 through        specification (reset section): a
+           every reset, power-up included              slave drives HREADYOUT high while
+                                                       HRESETn is asserted; it read 0 for
+                                                       up to three ``hclk`` edges at
+                                                       power-up
+=========  ==========================================  ==================================
+
 Estimates
 ---------
 

@@ -173,7 +173,7 @@ $(eval $(call eco_round,7_eco,$(TOP)/6_final,$(TOP_ECO_SPEF_ARGS),$(TOP_ECO_SPEF
 $(eval $(call eco_round,7_2_eco,$(TOP)/7_eco,SPEF_SS=$(TOP)/7_eco.spef SPEF_FF=$(TOP)/7_eco.spef,$(TOP)/7_eco.spef))
 
 # The database that sign-off, the own checks and the hand-off read
-TOP_FINAL ?= $(TOP)/7_2_eco
+TOP_FINAL ?= $(TOP)/7_eco
 
 .PHONY: top-eco
 top-eco: $(TOP_FINAL).odb $(TOP_FINAL).gds

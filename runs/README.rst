@@ -28,6 +28,13 @@ run  level   stage reached          WNS (ns)   TNS (ns)    hold (ns)   overflow 
 17   top     ECO, routed, extracted -0.0476    -0.1087     +0.0050 FF  0         0                      09_top_eco.rst
 18   top     full sign-off, OPEN    -0.0471    -0.106      +0.0043 FF  0         0                      09_top_eco.rst
 19   slice   full sign-off, PASS    +0.0305    0           +0.0075 FF  0         0      3,982 (56.2%)   10_slice_ir_landings.rst
+20   top     clock tree             +0.0173    0           +0.0043 FF                                   11_top_rebuild.rst
+21   top     global route, repaired -0.1062    -0.844      +0.0037 FF  0                                11_top_rebuild.rst
+22   top     global route, repaired +0.0062    0           +0.0037 FF  0                                11_top_rebuild.rst
+23   top     detailed route, final  -0.0364    -0.813      -0.0291 FF  0         0                      11_top_rebuild.rst
+24   top     ECO, routed, extracted -0.0516    -2.060      -0.0049 FF  0         0                      11_top_rebuild.rst
+25   top     second ECO round       -0.0184    -0.0685     +0.0076 FF  0         1,452                  11_top_rebuild.rst
+26   top     full sign-off, FAIL    -0.0515    -2.105      -0.0049 FF  0         0      5,591 (76.8%)   11_top_rebuild.rst
 ===  ======  =====================  =========  ==========  ==========  ========  =====  ==============  ===========================
 
 Run 6 is the slice's clock tree, routing and fill on the scripts of commit
@@ -60,4 +67,17 @@ own extraction. Run 18 is ``signoff run signoff/saury_top.toml --record``
 on ``7_1_supply`` (ECO and supply stages), whose DRC column counts the
 deck's markers beyond stock. Runs 16 to 18 are on the flow of commit
 c29f516.
+
+Run 19 is the slice's full sign-off with its IR sources at the top's
+landings (commit 9464157, slice databases of commit 72620f2). Runs 20 to 26
+are the top rebuilt from synthesis with the leaf-first clock tree and the
+grid built in the floorplan stage (``make top-eco TOP_THREADS=14``): run 21
+is the global-route repair that freed ``test_mode`` for hold repair, and
+run 22 the same stage on the flow of commit 26e3ef8; runs 23 and 24 are the
+final stage and the first ECO round on the flow of commit 74e5e14, both
+with the flow's own extraction, and run 25 the second ECO round, whose
+router kept 1,452 markers (the DRC column counts them). Run 26 is ``signoff
+run signoff/saury_top.toml --record -j 14`` on ``7_eco``, whose hold column
+gives FF in func (shift-mode removal is -0.0357 at FF) and whose area is
+sign-off's cell area.
 

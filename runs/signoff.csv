@@ -17,20 +17,20 @@ saury_slice,synth_cells,22019
 saury_slice,timed_endpoints,18970
 saury_slice,wire_length_um,183682
 saury_top,bench_bursts_per_cycle,2
-saury_top,bench_cycles,3448
+saury_top,bench_cycles,3739
 saury_top,bench_fill_latency_cycles,7
 saury_top,bench_hit_latency_cycles,10
 saury_top,bench_requests_per_cycle,2
-saury_top,cell_area_um2,5969.61
+saury_top,cell_area_um2,5590.54
 saury_top,core_area_um2,161050
 saury_top,die_area_um2,162895
-saury_top,excepted_endpoints,324
+saury_top,excepted_endpoints,326
 saury_top,exceptions,14
-saury_top,hold_slack_ns,0.004308
+saury_top,hold_slack_ns,-0.035684
 saury_top,max_delays_ns,1.176
 saury_top,period_ns,1.176
-saury_top,power_mw,309.35
-saury_top,setup_slack_ns,-0.047057
-saury_top,synth_cells,25731
-saury_top,timed_endpoints,38100
-saury_top,wire_length_um,651330
+saury_top,power_mw,307.577
+saury_top,setup_slack_ns,-0.051482
+saury_top,synth_cells,25705
+saury_top,timed_endpoints,38744
+saury_top,wire_length_um,644149

@@ -54,12 +54,18 @@ timeout $limit yosys -q -l "$out/cells.log" -p "$libraries write_verilog -noattr
   > "$out/cells_out.log" 2>&1 || fail "yosys could not read the Liberty, see $out/cells.log"
 quiet "$out/cells_out.log"
 
+# The hand-written clock gate model, once for each gate cell that the netlists use
+grep -oh 'ICGx[0-9A-Za-z]*_ASAP7_75t_[A-Z]*' "${netlists[@]}" | sort -u | while read -r cell; do
+  sed "s/ICGx1_ASAP7_75t_R/$cell/g" tests/xcheck/ICGx1_ASAP7_75t_R.v
+done > "$out/clock_gates.v"
+[[ -s $out/clock_gates.v ]] || fail "no clock gate in the netlists"
+
 # chain table and design instance
 python3 scripts/scan_shift.py "$top" "$out" "${netlists[@]}" | tee "$out/chains.log"
 
 # simulation
 timeout $limit iverilog -g2012 -s saury_scan_tb -I "$out" -o "$out/sim.vvp" "$out/cells.v" \
-  tests/xcheck/ICGx1_ASAP7_75t_R.v macros/fakeram_256x64.v macros/fakeregfile_128x64.v \
+  "$out/clock_gates.v" macros/fakeram_256x64.v macros/fakeregfile_128x64.v \
   "${netlists[@]}" tests/scan/saury_scan_tb.sv > "$out/compile.log" 2>&1 || {
   head -n 5 "$out/compile.log" >&2
   fail "iverilog stopped, see $out/compile.log"

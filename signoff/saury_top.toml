@@ -5,7 +5,7 @@ design = "designs/saury_top.json"
 # CI points slice_views at views of the placed slice; top_final names the top's last stage
 [vars]
 slice_views = "build/saury_slice/views"
-top_final = "7_2_eco"
+top_final = "7_eco"
 
 [files]
 synth = "build/saury_top/1_synth.v"
@@ -96,6 +96,13 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous assert, released through two flops on clk"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["cfg_hreadyout"]
+modes = ["func"]
+reason = "hresetn sets cfg_hreadyout directly, so that HREADYOUT reads 1 through every fabric reset as the AMBA AHB-Lite reset section asks; when the pin rises the flop's input is already 1 unless a transfer is sampled at that very edge"
 
 [[crossing]]
 scheme = "reset"

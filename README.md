@@ -8,24 +8,22 @@ eight identical slices, hardened once as `saury_slice` and placed eight times
 under the top level `saury_top`, with 56 SRAM macros in all. The target is
 ASAP7 at 850 MHz (clk) with a 400 MHz AHB-Lite configuration port (hclk).
 
-![Placed top level: eight slices in two rows of four, 20 um north and south strips](runs/images/saury_top_place.png)
-
-![Routed slice, metals M2 to M5](runs/images/saury_slice_routed.png)
-
-![Routed top after its ECO and supply stages (7_1_supply), all metals](runs/images/saury_top_routed.png)
+![Routed top: slices as outlines, the strips' cells and the signal routing](runs/images/top_routed_signals.png)
 
 The specification is in `doc/`: the plan (floorplan, clocking, pipeline,
 budgets), the interface (ports, registers, formats and the outcome wherever
-requests meet), the integration notes and the plan-review table.
+requests meet), the integration notes and the plan-review table. The top's
+clock trees are drawn in `runs/images/top_clock_tree.png`.
 
 ## Targets and results
 
-Slice figures come from the full sign-off run at commit c40cd07 (flow of
-commit 72620f2, `signoff run signoff/saury_slice.toml --record`,
-runs/06_slice_signoff.rst). Top figures come from the full sign-off run
-`signoff run signoff/saury_top.toml --record` on the flow of commit c29f516
-(the top's stages up to `5_route` unchanged since commit 7b5eb6c; record in
-runs/09_top_eco.rst), unless the table names another run.
+Slice figures come from the full sign-off run `signoff run
+signoff/saury_slice.toml --record` at commit 9464157, on the routed slice of
+commit 72620f2 (runs/10_slice_ir_landings.rst). Top figures come from the
+full sign-off run `signoff run signoff/saury_top.toml --record -j 14` on
+`7_eco`, built by `make top-eco TOP_THREADS=14` on the flow of commit
+74e5e14 (runs/11_top_rebuild.rst), and from `make own-checks` on the same
+databases, unless the table names another run.
 
 | target | specification | result | from |
 |---|---|---|---|
@@ -33,83 +31,98 @@ runs/09_top_eco.rst), unless the table names another run.
 | bursts issued per cycle, all hits | at least 2 | 2.000 | bench `+test=workload` |
 | hit latency, request to AR | at most 11 cycles | 10 | bench `+test=workload` |
 | fill latency, fill beat to AR | at most 11 cycles | 7 | bench `+test=workload` |
-| slice sign-off | SIGNOFF PASS | PASS, 27 checks | slice full run |
+| slice sign-off | SIGNOFF PASS | PASS, 28 checks | slice full run |
 | slice setup WNS, func, SS / TT / FF | no violation | +30.5 / +158.6 / +216.7 ps, TNS 0 | slice full run |
 | slice hold WNS, func, SS / TT / FF | no violation | +15.5 / +12.0 / +7.5 ps, TNS 0 | slice full run |
 | slice shift setup / hold WNS at SS | no violation | +5,721 / +15.5 ps | slice full run |
-| slice clock arrival at SS, skew | at most 250 ps | 224 ps mean, skew 38.7 ps, slew 43.0 ps at TT | slice full run |
-| slice DRC, LVS, router violations | clean | 0, clean, 0 | slice full run |
-| slice IR drop | at most 1% | 0.64% | slice full run |
+| slice clock arrival at SS, skew | at most 250 ps | 224 ps mean, skew 38.7 ps | slice full run |
+| slice DRC, LVS, router violations | clean | 0 (11,195 stock-rule markers), clean, 0 | slice full run |
+| slice IR drop, fed at the top's landings | at most 1% | 0.68% (VSS), 0.59% (VDD) | slice full run |
 | slice power, workload at TT | | 37.8 mW | slice full run |
 | slice cells, utilization | 22,000 planned | 22,019 synthesized, 27,237 placed, 56.2% | slice full run |
-| slice outline | fixed | die 126.144 x 116.640 um, core 121.824 x 112.320 um | slice full run |
+| slice outline | at most 14,714 um2 | die 126.144 x 116.640 um (14,713.4 um2), core 121.824 x 112.320 um | slice full run |
 | MISS_ENTRIES | 8 to 24 | 8 | RTL |
-| SLVT share | at most 35% | slice 12.3%, top 7.3% | `make own-checks` |
-| coverage, lines / branches | at least 90% | slice 100 / 100%, top 98.9 / 99.0% | `signoff --only coverage` |
-| mutants, all / control | 26 of 30, 14 of 20 | slice 28 / 19, top 26 / 16 | `signoff --only mutants` |
+| SLVT share | at most 35% | slice 12.3%, top 3.8% | `make own-checks` |
+| coverage, lines / branches | at least 90% | slice 100 / 100%, top 99.6 / 99.7% | full runs |
+| mutants, all / control | 26 of 30, 14 of 20 | slice 28 / 19, top 28 / 16 | full runs |
 | references to the withdrawn fakeram_256x128 | none | none | `make check-withdrawn-all` |
-| top cells | 26,000 planned | 25,731 synthesized, 27,874 placed | `make top-place` |
-| top outline | 2:1, channels at most 12 um | die 570.780 x 285.390 um, core 568.620 x 283.230 um, channels 9.936 and 9.990 um, strips 19.98 um | `make top-place`, runs/08_top_route.rst |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 passed; open: slack, electrical, ir (`signoff/pending`) | top full run |
-| top setup WNS, func, SS / TT / FF | no violation | -47.1 ps (3 endpoints, TNS -106 ps) / +297.9 / +383.6 ps | top full run |
-| top hold WNS, func, SS / TT / FF | no violation | +19.6 / +13.8 / +4.3 ps, TNS 0 | top full run |
-| top shift setup / hold WNS | no violation | +862.4 (SS) / +4.3 (FF) ps | top full run |
-| top slew, capacitance | within Liberty | 42 pins over 0.32 ns at SS (worst 0.442 ns), 8 at TT, 20 at FF | top full run |
-| top clock arrival at SS, skew, slew | | 504.5 ps mean, skew 105.7 ps, slew 57.0 ps at TT (at most 60) | top full run |
-| top DRC, LVS, router, grid | clean | 0 beyond stock (337 of 1,682 windows; 130,027 markers in stock rules), LVS clean (traced), 0, pass | top full run |
-| top IR drop | at most 2.0% (top's share of 3%) | sign-off 2.79% (VDD) / 3.72% (VSS) at the slices' pin middles ('tool:' row); own check 1.80% / 1.45% at the slices' landings, 1.22% / 1.09% at the top's cells | top full run, `make ir-landings` |
-| top power, workload at TT | | 309.4 mW (302.6 mW in the eight slices) | top full run |
-| top utilization | | 77.0% with slices | top full run |
-| flat timing across both levels | no violation | setup SS -47.1 ps (func), +862.4 (shift); hold SS +2.3 ps, FF -7.8 ps (TNS -178 ps, slice AR outputs into the AR merges' receive queues) | `make own-checks` on the two full runs |
+| top cells | 26,000 planned | 25,705 synthesized, 33,058 placed and routed | top full run |
+| top outline | at most 162,895 um2, 2:1 | die 570.780 x 285.390 um (162,894.9 um2), core 568.620 x 283.230 um | top full run |
+| top sign-off | SIGNOFF PASS | FAIL: 25 passed; failed: crossings (passes since, see below); open: slack, electrical, ir | top full run |
+| top setup WNS, func, SS / TT / FF | no violation | -51.5 ps (101 endpoints, TNS -2.105 ns) / +229.3 / +334.1 ps | top full run |
+| top hold WNS, func, SS / TT / FF | no violation | +16.2 / +6.4 / -4.9 ps (16 endpoints, TNS -24 ps) | top full run |
+| top shift setup / hold WNS | no violation | +872.1 (SS) / -35.7 (FF, rst_n removal), -14.3 (TT) ps | top full run |
+| top slew, capacitance | within Liberty | 4 pins over 0.32 ns at SS (worst 0.403 ns) | top full run |
+| top register clock at SS | skew at most 50 ps (aim) | 385.6 ps mean (504.5 before), skew 98.6 ps (105.7 before), clock slew 53.7 ps | top full run, `make clock-report` |
+| top DRC, LVS, router, grid | clean | 0 beyond stock (124,174 stock-rule markers), LVS clean (traced), 0, pass | top full run |
+| top IR drop | at most 2.0% (top's share of 3%) | sign-off 2.90% (VDD) / 3.79% (VSS) at the slices' pin middles ('tool:' row); own check 1.92% (VDD) / 1.52% (VSS) at the slices' landings, 0.99% / 0.54% at the top's cells | top full run, `make ir-landings` |
+| top power, workload at TT | | 307.6 mW (302.2 mW in the eight slices) | top full run |
+| top utilization | | 76.8% with slices | top full run |
+| flat timing across both levels | no violation | setup SS +15.8 ps (func), +872.1 ps (shift); hold SS +16.2 ps; hold FF -13.8 ps in func (top to slice inputs, TNS -225 ps), -26.0 ps in shift (rst_n removal) | `make flat-timing` |
+| scan shift through every chain | passes | slice 4 chains, 1,364 shifts; top 20 chains, 2,931 shifts; both pass | `make scan-shift` |
 
 ## Status
 
-The RTL is frozen at commit d3ac61a (see the plan, RTL freeze).
+The RTL was frozen at commit d3ac61a and changed once since, at commit
+d459248: `cfg_hreadyout` is set by `hresetn` directly, so that it reads 1
+through every reset as AMBA AHB-Lite asks (the plan, RTL freeze).
+
+Signed off: the slice, in full in both modes (SIGNOFF PASS), with its IR
+drop now fed at the top's landings on its straps. The design as a whole is
+not signed off.
 
 Closed at this commit:
 
-- specification, plan-review tables (both reviews), Murphi models
-  (`make model`), Python reference model and its generated cases;
-- full RTL of both levels at full size, all eight slices and 56 macros,
-  with assertions on every queue and on miss-entry admission;
-- self-checking top-level testbench, twelve runs, with the slice tested where
-  it stands; coverage in CI at both levels;
-- the slice, signed off in full in both modes (SIGNOFF PASS);
-- the top, routed to GDS with its ECO and supply stages (`make top-eco`)
-  and run through the full sign-off with a record: 26 checks pass,
-  among them function, equivalence, crossings, gate-level simulation,
-  power, DRC, LVS, routing, grid, clocks, sdc, levels and goals;
-- the project's own checks: flat timing, clock report, Vt shares, scan
-  shift, four-state simulation, withdrawn-macro and floorplan checks, and the
-  top's drop at its cells and the slices' landings (`make ir-landings`),
-  each shown to fail on a bad input (`make check-cases`).
+- specification, plan-review tables, Murphi models (`make model`), Python
+  reference model and its generated cases;
+- full RTL of both levels, all eight slices and 56 macros, with assertions
+  on every queue and on miss-entry admission;
+- self-checking top-level testbench, twelve runs, with the slice tested
+  where it stands; it judges the AHB outputs from the first edge of every
+  fabric reset and drives back-to-back pipelined transfers with wait
+  states; coverage in CI at both levels;
+- the top rebuilt from synthesis with a clock tree built from its leaves
+  (each clock gate cloned per group of at most 20 registers, beside its
+  registers), its whole supply grid built in the floorplan stage, and
+  long nets buffered on global routes; routed clean and through the ECO,
+  with 25 sign-off checks passing, among them function, equivalence,
+  gate-level simulation, power, DRC, LVS, routing, grid, clocks, sdc,
+  levels and the outline goals; crossings passes on this commit's
+  configuration (`signoff run --only crossings`), where `hresetn` setting
+  `cfg_hreadyout` is listed with its reason and is not verified by the
+  check;
+- the hand-off views (`make handoff`) and the integration notes;
+- the project's own checks, each shown to fail on a bad input
+  (`make check-cases`).
 
 Open (each stands in `signoff/pending`):
 
-- setup at SS: -47.1 ps on 3 endpoints after one ECO round. Registers
-  behind clock gates take the clock up to 150 ps before the ungated ones
-  (the tree stage balances the gated branches coarsely), and a hold buffer
-  of 127.7 ps from the tree stage sits on the worst path. A second ECO round
-  on the first round's parasitics estimated +19.4 ps with 297 nets to route
-  again; it was stopped before routing for time and is not in the flow;
-- slew: 42 pins over 0.32 ns at SS, most at the first ECO round's own
-  `max_cap` buffers, whose new nets were routed long;
-- flat timing (`make flat-timing`, both netlists with each slice copy's
-  SPEF): hold at FF -7.8 ps (TNS -178 ps) from the slices' AR outputs into
-  the AR merges' receive queues, where the top's run on the slices' timing
-  views reads +4.3 ps; the views read hold about 12 ps better than flat
-  timing there, and the top's hold repair has no margin for it;
-- IR drop, a 'tool:' row: sign-off draws each slice's power at the middle of
-  its M5 supply pin shapes, so the drop along the slice's own 0.12 um strap
-  counts as the top's (2.79% / 3.72%). `make ir-landings` takes that
-  segment off and stands in: 1.80% / 1.45% against the top's 2.0%;
-- the ECO's strap-end cut (`strap_ends.tcl`) destroys every supply via
-  that overlaps a cut strap, a full-width rail's M1-M2 array among them;
-  the supply stage puts it back. The cut itself, and the grid's via rows
-  and M6 landings, belong in the floorplan stage's grid at the next run
-  from placement.
-
-The slice is signed off; the design as a whole is not.
+- setup at SS, -51.5 ps on 101 endpoints, slice `ar_valid` through the AR
+  merge into `m0_araddr`; the ECO repaired to +16.3 ps on the final
+  stage's parasitics and lost 68 ps once its 2,372 rewired nets were
+  extracted, and the slices' registers sit 20 ps after the top's mean,
+  which the ECO's balance does not correct. A second ECO round reached
+  -18.4 ps but its router stopped on a pin without access (DRT-1231) and
+  kept 1,452 markers;
+- hold at FF, -4.9 ps on 16 endpoints, and shift-mode removal of `rst_n` at
+  the core reset synchronizer (-35.7 ps at FF): the ECO repairs the
+  functional mode only;
+- slew, 4 pins over 0.32 ns at SS, at the ECO's own `max_cap` buffers;
+- IR drop, a 'tool:' row: sign-off draws each slice's power at the middle
+  of its M5 supply pins, so the drop along the slice's own straps counts as
+  the top's (2.90% / 3.79%), while the layout feeds those straps every
+  8 um; `make ir-landings` stands in;
+- flat timing (`make flat-timing`): hold at FF -13.8 ps from the top's
+  `slice_req_data` registers into the slices' input registers, which the
+  views read about 14 ps better, and -26.0 ps in shift at the `rst_n`
+  removal above. Flat timing meets setup at SS (+15.8 ps) where the views
+  read -51.5 ps: a slice's view carries its own late derate, and the top's
+  SDC must derate it again, because sign-off's sdc check wants 5% late on
+  every instance;
+- the register skew aimed at 50 ps is 98.6 ps on the routed top: the leaf
+  level brought gated and ungated registers together, but the routed clock
+  nets of the tree's upper levels and its repair buffers spread the
+  branches again (58 ps on global routes).
 
 ## Tools
 
@@ -125,15 +138,16 @@ needs Debian's `rumur`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests, the four-state simulation, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice through global placement with its checks, and `signoff run --early` at both levels |
-| `make signoff` | both levels from RTL to GDS, `signoff run` on the slice and then the top, and `make own-checks` (several hours) |
+| `make signoff` | both levels from RTL to GDS, `signoff run` on the slice and then the top, `make own-checks` and `make handoff` (several hours) |
 | `make slice-final slice-views slice-reports` | slice synthesis to GDS, its abstract and timing views (one corner a session), timing reports per corner and mode |
 | `make slice-eco` | the scripted ECO stage on the routed slice (not needed at this commit) |
-| `make top-final top-eco top-timing` | top synthesis to GDS with the slices merged, the ECO and supply stages on the routed top (`7_eco`, `7_1_supply`, the database that sign-off reads), and the routed timing per corner and mode (needs the slice views) |
-| `make ir-sources` | the top's supply feed points for the IR check, on the supply stage's M9 straps, `signoff/saury_top.sources.toml` (generated, committed) |
+| `make top-final top-eco top-timing` | top synthesis to GDS with the slices merged, the ECO on the routed top (`7_eco`, the database that sign-off reads; `7_2_eco`, a second round, is built with `make build/saury_top/7_2_eco.odb`), and the routed timing per corner and mode (needs the slice views) |
+| `make ir-sources`, `make slice-ir-sources` | the top's supply feed points on its M9 straps (`signoff/saury_top.sources.toml`) and the slice's at the top's landings on its M5 straps (`signoff/saury_slice.sources.toml`), both generated and committed |
+| `make handoff` | the views for chip integration in `build/handoff` (GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode, a manifest), listed in the integration notes |
 | `make own-checks` | flat timing, clock report, Vt shares, scan shift, four-state simulation, withdrawn-macro and layout checks on the final databases |
 | `make check-cases` | each own check on its bad input from `tests/cases`; passes only if every one fails |
 | `make model` | both Murphi models (outside CI) |
-| `make pictures` | the layout pictures in `runs/images` |
+| `make pictures` | the layout pictures in `runs/images`, among them the routed top's signals and clock trees (`make top-pictures`) |
 
 `build/` holds every result and is never committed. Runs and their records
 are in `runs/`.
