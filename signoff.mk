@@ -1,22 +1,31 @@
 # Full sign-off: both levels from RTL to GDS, the sign-off command at each
-# level, the project's own checks and the hand-off views. The slice runs first, because the
-# top's levels check reads the slice's run.
+# level, the project's own checks and the hand-off views. The slice's run goes
+# beside the top's flow once the slice's views exist, and it ends before the
+# top's run, whose levels check reads it.
 
-SIGNOFF_CORES ?= 8
+SIGNOFF_SLICE_CORES ?= 3
+SIGNOFF_TOP_CORES ?= 14
 
 .PHONY: signoff signoff-slice signoff-top
 
 signoff-slice: slice-final slice-views slice-reports
-	signoff run signoff/saury_slice.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/saury_slice.toml -j $(SIGNOFF_SLICE_CORES)
 
 signoff-top: top-final top-eco top-timing
-	signoff run signoff/saury_top.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/saury_top.toml -j $(SIGNOFF_TOP_CORES)
 
-# Each level's verdict is kept, so that a failing slice still lets the top
-# and the own checks run, and make fails at the end.
+# Each verdict is kept, so that a failing level still lets the rest run, and
+# make fails at the end.
+SIGNOFF_SLICE_LOG := build/signoff_slice.log
+
 signoff:
 	status=0; \
-	$(MAKE) --no-print-directory signoff-slice || status=1; \
+	$(MAKE) --no-print-directory slice-final slice-views slice-reports || status=1; \
+	{ $(MAKE) --no-print-directory signoff-slice > $(SIGNOFF_SLICE_LOG) 2>&1; echo $$? > $(SIGNOFF_SLICE_LOG).rc; } & \
+	$(MAKE) --no-print-directory top-final top-eco top-timing || status=1; \
+	wait; \
+	tail -5 $(SIGNOFF_SLICE_LOG); \
+	[ "$$(cat $(SIGNOFF_SLICE_LOG).rc)" = 0 ] || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \

@@ -20,12 +20,20 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# A slice's view is written from the slice's own late analysis, so its arcs already carry the 5%
-# late derate, and the early derate here must take that off as well: 0.95 / 1.05. At FF the view
-# gives 202 ps from clk to ar_valid and the slice's own early analysis 182 ps. The late derate
-# stays at 1.05 on the slices too, which counts it twice.
+# A slice's view holds one table an arc, written by write_timing_model without derates from the
+# latest path: at FF 202 ps from clk to ar_valid, where the slice's earliest path takes 192 ps
+# before its derate and 182 ps after it. The top's late derate of 1.05 therefore counts once on
+# the slices, and their early derate takes the earliest path's 0.95 and its shorter length:
+# 0.95 * 192 / 202.
 set slice_cells [get_cells -filter "ref_name == saury_slice" *]
 set_timing_derate -early 0.905 -cell_delay $slice_cells
+# The view's setup and hold arcs stand for the paths from a slice's inputs to its registers, and
+# they carry no derate either. The top adds the slice's own: 5% of the clock tree inside the slice
+# (up to 153 ps at FF, 224 ps mean at SS) and of the input path. At the slices' inputs, flat timing
+# read hold 10 to 11 ps worse at FF than the views with the uncertainty of the other registers.
+set slice_clock_pins [get_pins -of_objects $slice_cells -filter "name == clk"]
+set_clock_uncertainty -hold 18 $slice_clock_pins
+set_clock_uncertainty -setup 50 $slice_clock_pins
 
 # Port budgets count from the mean clock arrival at the registers.
 source /opt/signoff/sdc.tcl

@@ -54,7 +54,7 @@ top-report: $(TOP)/reports/3_timing.txt
 
 # Back end: clock trees, routing, fill, GDS, routed timing and ECO
 # TOP_THREADS pins every OpenROAD run of these stages.
-TOP_THREADS ?= 4
+TOP_THREADS ?= 12
 TOP_OPENROAD = $(TIMED) $(TOP_THREADS) openroad -no_init -exit -threads $(TOP_THREADS)
 TOP_SHIFT_SDC := constraints/saury_top_shift.sdc
 TOP_SLICE_VIEWS := $(SLICE)/views/saury_slice_ss.lib $(SLICE)/views/saury_slice_tt.lib $(SLICE)/views/saury_slice_ff.lib
@@ -143,13 +143,13 @@ TOP_ECO_SPEF ?=
 TOP_ECO_SPEF_FILES := $(if $(TOP_ECO_SPEF),$(TOP_ECO_SPEF)/ss.spef $(TOP_ECO_SPEF)/ff.spef)
 
 # One ECO round: $(1) the stage, $(2) the database it starts from, $(3) the SPEF it repairs on
-# (SS and FF), $(4) further inputs of its stamp
+# (SS and FF), $(4) further inputs of its stamp, $(5) its steps, $(6) its SDC
 define eco_round
 $$(TOP)/$(1).hash: $(2).odb FORCE
-	@$$(STAMP) $$@ $(2).odb $$(TOP_SLICE_VIEWS) $$(TOP_FUNC_SDC) flow/top/eco.tcl flow/top/net_names.tcl $$(TOP_BACK) $(4)
+	@$$(STAMP) $$@ $(2).odb $$(TOP_SLICE_VIEWS) $(6) flow/top/eco.tcl flow/top/net_names.tcl $$(TOP_BACK) $(4) -- ECO_STEPS=$(5)
 
 $$(TOP)/$(1).odb: $$(TOP)/$(1).hash
-	$$(TOP_ENV) ODB_IN=$(2).odb SDC=$$(TOP_FUNC_SDC) ODB_OUT=$$@ \
+	$$(TOP_ENV) ODB_IN=$(2).odb SDC=$(6) ECO_STEPS="$(5)" ODB_OUT=$$@ \
 	NETLIST_OUT=$$(TOP)/$(1).v DEF_OUT=$$(TOP)/$(1).def SPEF_OUT=$$(TOP)/$(1).spef LOG=$$(TOP)/logs/$(1).log \
 	$(3) $$(TOP_OPENROAD) -log $$(TOP)/logs/$(1).log flow/top/eco.tcl
 
@@ -166,14 +166,15 @@ $$(TOP)/$(1).gds: $$(TOP)/$(1)_gds.hash
 endef
 
 TOP_ECO_SPEF_ARGS := $(if $(TOP_ECO_SPEF),SPEF_SS=$(TOP_ECO_SPEF)/ss.spef SPEF_FF=$(TOP_ECO_SPEF)/ff.spef,SPEF_SS=$(TOP)/6_final.spef SPEF_FF=$(TOP)/6_final.spef)
-$(eval $(call eco_round,7_eco,$(TOP)/6_final,$(TOP_ECO_SPEF_ARGS),$(TOP_ECO_SPEF_FILES)))
 
-# A second round on the first round's own extraction: the first round's clock resizing and
-# rewiring move the routed timing by tens of picoseconds from what it repaired against.
-$(eval $(call eco_round,7_2_eco,$(TOP)/7_eco,SPEF_SS=$(TOP)/7_eco.spef SPEF_FF=$(TOP)/7_eco.spef,$(TOP)/7_eco.spef))
+# Three rounds, each on the extraction of the one before: the clock drivers and the slice
+# balance, then the functional repair, then hold in the shift mode.
+$(eval $(call eco_round,7_eco,$(TOP)/6_final,$(TOP_ECO_SPEF_ARGS),$(TOP_ECO_SPEF_FILES),clock,$(TOP_FUNC_SDC)))
+$(eval $(call eco_round,7_2_eco,$(TOP)/7_eco,SPEF_SS=$(TOP)/7_eco.spef SPEF_FF=$(TOP)/7_eco.spef,$(TOP)/7_eco.spef,repair,$(TOP_FUNC_SDC)))
+$(eval $(call eco_round,7_3_eco,$(TOP)/7_2_eco,SPEF_SS=$(TOP)/7_2_eco.spef SPEF_FF=$(TOP)/7_2_eco.spef,$(TOP)/7_2_eco.spef,shift,$(TOP_SHIFT_SDC)))
 
 # The database that sign-off, the own checks and the hand-off read
-TOP_FINAL ?= $(TOP)/7_eco
+TOP_FINAL ?= $(TOP)/7_3_eco
 
 .PHONY: top-eco
 top-eco: $(TOP_FINAL).odb $(TOP_FINAL).gds

@@ -145,6 +145,10 @@ check-cases:
 	  scripts/flat_timing.sh $(CASES)/flat_partial_spef,have no parasitics)
 	$(call expect_failure,flat_missing_spef,FLAT_SLICE_NETLIST=$(SLICE)/6_final.v FLAT_SLICE_SPEF=$(CASES)/{corner}.spef \
 	  FLAT_TOP_NETLIST=$(TOP)/1_synth.v FLAT_TOP_SPEF=none scripts/flat_timing.sh $(CASES)/flat_missing_spef,missing)
+	awk -f tests/cases/slice_port_cut.awk $(subst {corner},SS,$(FLAT_SLICE_SPEF)) > $(CASES)/slice_port_cut_SS.spef
+	$(call expect_failure,flat_port_cut,FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	  FLAT_SLICE_SPEF=$(CASES)/slice_port_cut_{corner}.spef FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_CORNERS=SS FLAT_MODES=func \
+	  scripts/flat_timing.sh $(CASES)/flat_port_cut,partially unannotated)
 	$(call expect_failure,clock_ideal,CLOCK_CORNERS=SS scripts/clock_report.sh $(CASES)/clock_ideal $(SLICE_FINAL_ODB) \
 	  $(basename $(SLICE_FINAL_ODB)).spef tests/cases/clock_ideal.sdc,is not propagated)
 	$(call expect_failure,clock_placed,scripts/clock_report.sh $(CASES)/clock_placed $(SLICE)/3_place.odb \
@@ -154,6 +158,16 @@ check-cases:
 	$(call expect_failure,xcheck_timeout,XCHECK_TIMEOUT=0.05 scripts/xcheck.sh $(CASES)/xcheck,took over\|time-out)
 	$(call expect_failure,ir_landings,python3 scripts/ir_landings.py tests/cases/ir_landings tests/cases/ir_landings/slice.lef \
 	  signoff/saury_top.limits.toml,at most)
+	PLATFORM_DIR=$(PLATFORM_DIR) ODB_OUT=$(CASES)/no_clock_gate.odb $(CHECK_OPENROAD) tests/cases/no_clock_gate.tcl \
+	  > $(CASES)/no_clock_gate_db.log 2>&1
+	$(call expect_failure,scan_no_clock_gate,scripts/scan_shift.sh $(CASES)/no_clock_gate $(CASES)/no_clock_gate.odb,no clock gate)
+	ODB_IN=$(TOP)/2_floorplan.odb ODB_OUT=$(CASES)/slice_ir_no_stack.odb $(CHECK_OPENROAD) tests/cases/slice_ir_no_stack.tcl \
+	  > $(CASES)/slice_ir_no_stack_db.log 2>&1
+	$(call expect_failure,slice_ir_no_stack,SLICE_ODB=$(SLICE_FINAL_ODB) TOP_ODB=$(CASES)/slice_ir_no_stack.odb \
+	  PLACEMENT='g_slice[0].u_slice' OUT=$(CASES)/slice_ir_no_stack.toml \
+	  openroad -python -no_splash -exit -threads 1 scripts/slice_ir_sources.py,of them with a via stack)
+	$(call expect_failure,rail_array_missing,ODB_IN=$(TOP)/2_floorplan.odb ODB_OUT=$(CASES)/rail_array_missing.odb \
+	  $(CHECK_OPENROAD) tests/cases/rail_array_missing.tcl,without their M1-M2 array)
 	echo "check-cases: every check failed on its bad input"
 
 # Pictures of the routed top, its signal routing and its clock trees, from

@@ -2,6 +2,7 @@
 # Flat setup and hold of saury_top with its eight slices, a session for each corner and mode
 # usage: FLAT_SLICE_NETLIST=V FLAT_TOP_NETLIST=V FLAT_SLICE_SPEF=SPEF FLAT_TOP_SPEF=SPEF scripts/flat_timing.sh OUT_DIR
 # In a SPEF path {corner} stands for SS, FF or TT. FLAT_TOP_SPEF=none times the top without parasitics.
+# The two levels' SPEFs are stitched into one for each corner by scripts/spef_stitch.py.
 # Negative slack is reported and does not fail the script.
 set -euo pipefail
 
@@ -24,10 +25,10 @@ for name in FLAT_SLICE_NETLIST FLAT_TOP_NETLIST FLAT_SLICE_SPEF FLAT_TOP_SPEF; d
 done
 
 # tools and inputs
-for tool in sta awk timeout; do
+for tool in sta awk timeout python3; do
   command -v $tool > /dev/null || fail "no $tool on PATH"
 done
-for file in "$FLAT_SLICE_NETLIST" "$FLAT_TOP_NETLIST" scripts/flat_timing.tcl; do
+for file in "$FLAT_SLICE_NETLIST" "$FLAT_TOP_NETLIST" scripts/flat_timing.tcl scripts/spef_stitch.py; do
   [[ -f $file ]] || fail "missing $file"
 done
 for corner in $corners; do
@@ -60,11 +61,18 @@ for level in slice top; do
 done
 
 # Parasitics, copied so that a level rewritten during the run cannot mix
-# with the netlist taken above
+# with the netlist taken above. Each net that crosses a slice pin becomes one
+# network from its driver to all of its loads on both sides.
 mkdir -p "$out"/spef
 for corner in $corners; do
-  cp "${FLAT_SLICE_SPEF//\{corner\}/$corner}" "$out/spef/slice_$corner.spef"
-  [[ $FLAT_TOP_SPEF == none ]] || cp "${FLAT_TOP_SPEF//\{corner\}/$corner}" "$out/spef/top_$corner.spef"
+  slice_spef=${FLAT_SLICE_SPEF//\{corner\}/$corner}
+  if [[ $FLAT_TOP_SPEF == none ]]; then
+    cp "$slice_spef" "$out/spef/slice_$corner.spef"
+    continue
+  fi
+  stitched=$(python3 scripts/spef_stitch.py --top "${FLAT_TOP_SPEF//\{corner\}/$corner}" --slice "$slice_spef" \
+    --instances "$slices" --out "$out/spef/flat_$corner.spef") || fail "the $corner parasitics could not be stitched"
+  echo "flat_timing: $corner ${stitched#spef_stitch: }"
 done
 
 # Liberty by corner
@@ -102,10 +110,14 @@ done
 # One session for each corner and mode, FLAT_JOBS at a time
 session() {
   local corner=$1 mode=$2
-  local top_spef=none status=0
-  [[ $FLAT_TOP_SPEF == none ]] || top_spef=$out/spef/top_$corner.spef
+  local spef=none slice_spef=none status=0
+  if [[ $FLAT_TOP_SPEF == none ]]; then
+    slice_spef=$out/spef/slice_$corner.spef
+  else
+    spef=$out/spef/flat_$corner.spef
+  fi
   FLAT_LIBS=$out/lib_$corner.txt FLAT_SLICE_NETLIST=$out/netlist/slice.v FLAT_TOP_NETLIST=$out/netlist/top.v \
-  FLAT_SLICE_SPEF=$out/spef/slice_$corner.spef FLAT_TOP_SPEF=$top_spef FLAT_SLICES="$slices" \
+  FLAT_SPEF=$spef FLAT_SLICE_SPEF=$slice_spef FLAT_SLICES="$slices" \
   FLAT_SDC=constraints/saury_top_$mode.sdc FLAT_CORNER=$corner FLAT_MODE=$mode \
   FLAT_PATHS=$out/paths_${corner}_$mode.txt FLAT_UNANNOTATED=$out/unannotated_${corner}_$mode.txt FLAT_UNANNOTATED_LIMIT=${FLAT_UNANNOTATED_LIMIT:-1000} \
     timeout $limit sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl \

@@ -1,5 +1,5 @@
 # Flat timing of saury_top with every slice copy in OpenSTA, one corner and mode a session
-foreach name {FLAT_LIBS FLAT_SLICE_NETLIST FLAT_TOP_NETLIST FLAT_SLICE_SPEF FLAT_TOP_SPEF FLAT_SLICES
+foreach name {FLAT_LIBS FLAT_SLICE_NETLIST FLAT_TOP_NETLIST FLAT_SPEF FLAT_SLICE_SPEF FLAT_SLICES
               FLAT_SDC FLAT_CORNER FLAT_MODE FLAT_PATHS FLAT_UNANNOTATED FLAT_UNANNOTATED_LIMIT} {
   if {![info exists ::env($name)]} {
     puts "flat_timing: FAIL, $name is not set"
@@ -39,17 +39,20 @@ if {[llength [get_cells -hierarchical -quiet -filter "ref_name==saury_slice"]] !
   exit 1
 }
 
-# parasitics
-foreach slice $::env(FLAT_SLICES) {
-  read_spef -path $slice $::env(FLAT_SLICE_SPEF)
-}
-if {$::env(FLAT_TOP_SPEF) ne "none"} {
-  read_spef $::env(FLAT_TOP_SPEF)
+# Parasitics, stitched at the slice pins. Read level by level, a net that
+# crosses a slice pin would keep only one level's part of its wire.
+if {$::env(FLAT_SPEF) ne "none"} {
+  read_spef $::env(FLAT_SPEF)
+} else {
+  foreach slice $::env(FLAT_SLICES) {
+    read_spef -path $slice $::env(FLAT_SLICE_SPEF)
+  }
 }
 
 # Unannotated drivers by level. A copy read under the wrong path leaves
 # nearly all of its 27,000 nets without parasitics, while a good one lacks
-# only unloaded macro outputs and, without the top's SPEF, its port nets.
+# only unloaded macro outputs and the tie cells on outputs that the top
+# leaves unloaded (60 and 12 a copy), and without the top's SPEF its port nets.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set listing [sta::redirect_string_end]
@@ -61,6 +64,7 @@ foreach slice $::env(FLAT_SLICES) {
   dict set unannotated $slice 0
 }
 set partial 0
+set partial_drivers {}
 set section none
 foreach line [split $listing "\n"] {
   if {[regexp {^Found (\d+) unannotated drivers\.$} $line]} {
@@ -75,7 +79,9 @@ foreach line [split $listing "\n"] {
       }
     }
     dict incr unannotated $level
-  } elseif {$line ne "" && $section ne "partial"} {
+  } elseif {$section eq "partial" && [regexp {^ (\S+)$} $line -> pin]} {
+    lappend partial_drivers $pin
+  } elseif {$line ne "" && !($section eq "partial" && [regexp {^  \S+$} $line])} {
     puts "flat_timing: FAIL, unparsed annotation line: $line"
     exit 1
   }
@@ -88,8 +94,19 @@ foreach slice $::env(FLAT_SLICES) count $copies {
     exit 1
   }
 }
-if {$::env(FLAT_TOP_SPEF) ne "none" && [dict get $unannotated top] > $limit} {
+if {$::env(FLAT_SPEF) ne "none" && [dict get $unannotated top] > $limit} {
   puts "flat_timing: FAIL, [dict get $unannotated top] drivers of saury_top have no parasitics (limit $limit)"
+  exit 1
+}
+if {[llength $partial_drivers] != $partial} {
+  puts "flat_timing: FAIL, $partial partially unannotated drivers reported and [llength $partial_drivers] listed"
+  exit 1
+}
+
+# A driver whose network misses some of its loads has lost the wire on one
+# side of a slice pin. Without the top's parasitics every boundary net does.
+if {$::env(FLAT_SPEF) ne "none" && $partial > 0} {
+  puts "flat_timing: FAIL, $partial drivers are partially unannotated, first [lindex $partial_drivers 0]"
   exit 1
 }
 
@@ -97,7 +114,10 @@ puts "flat_timing: netlists and parasitics read in [expr {[clock seconds] - $sta
 
 # constraints
 # clk and hclk are asynchronous and bounded by set_max_delay, so OpenSTA's
-# note that they share no period is expected.
+# note that they share no period is expected. The early derate and the clock
+# uncertainty that the SDC sets on the slice instances and their clk pins
+# stand for the views. They are left in place because OpenSTA applies neither
+# to the cells and registers inside a hierarchical instance.
 suppress_msg 1010
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)

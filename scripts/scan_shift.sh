@@ -55,7 +55,7 @@ timeout $limit yosys -q -l "$out/cells.log" -p "$libraries write_verilog -noattr
 quiet "$out/cells_out.log"
 
 # The hand-written clock gate model, once for each gate cell that the netlists use
-grep -oh 'ICGx[0-9A-Za-z]*_ASAP7_75t_[A-Z]*' "${netlists[@]}" | sort -u | while read -r cell; do
+{ grep -oh 'ICGx[0-9A-Za-z]*_ASAP7_75t_[A-Z]*' "${netlists[@]}" || true; } | sort -u | while read -r cell; do
   sed "s/ICGx1_ASAP7_75t_R/$cell/g" tests/xcheck/ICGx1_ASAP7_75t_R.v
 done > "$out/clock_gates.v"
 [[ -s $out/clock_gates.v ]] || fail "no clock gate in the netlists"

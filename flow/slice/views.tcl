@@ -24,7 +24,8 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   estimate_parasitics -placement
 }
 
-# Figures the model carries
+# Figures the model carries. write_timing_model takes no derate: each arc holds the latest
+# path's delay as it is, and the top's constraints add the slice's margins.
 report_clock_latency -digits 1
 report_checks -path_delay max -to [all_outputs] -format end -group_path_count 5 -digits 1
 report_checks -path_delay min -to [all_outputs] -format end -group_path_count 5 -digits 1

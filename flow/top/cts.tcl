@@ -270,30 +270,42 @@ foreach inst $slices pin $slice_pins {
 # first. Each cell that drives leaves gets delay buffers ahead of it until the mean arrival at its
 # registers meets the latest branch's. A first pass guesses the delay of a buffer, and later ones
 # measure it.
-proc leaf_parent {pin} {
+proc leaf_input {pin} {
   set leaf [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
   if {$leaf eq "NULL"} { return "" }
   set leaf [$leaf getInst]
   set input [$leaf findITerm [expr {[string match ICG* [[$leaf getMaster] getName]] ? "CLK" : "A"}]]
-  if {$input eq "NULL"} { return "" }
-  set driver [[$input getNet] getFirstOutput]
-  if {$driver eq "NULL"} { return "" }
-  return [$driver getInst]
+  if {$input eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} { return "" }
+  return $input
 }
 
-# {parent {arrival input}} at SS
+# {parent {arrival targets}} at SS. The delay buffers go ahead of the parent's input, or, where the
+# parent also drives other tree buffers, between the parent and its own leaves: delayed at its
+# input, such a parent would delay every branch below it as well.
 proc branches {clock} {
   lassign [::clock_arrival::measure $clock] name pins means
   set times {}
+  set leaves {}
   dict for {pin corners} $pins {
-    set parent [leaf_parent $pin]
-    if {$parent eq ""} continue
-    dict lappend times [$parent getName] [dict get $corners ss]
+    set input [leaf_input $pin]
+    if {$input eq ""} continue
+    set parent [[[[$input getNet] getFirstOutput] getInst] getName]
+    dict lappend times $parent [dict get $corners ss]
+    dict set leaves $parent [$input getInst] $input
   }
   set found {}
   dict for {parent values} $times {
-    dict set found $parent [list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
-      [[$::block findInst $parent] findITerm A]]
+    set own [dict values [dict get $leaves $parent]]
+    set net [[lindex $own 0] getNet]
+    set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] \
+      {expr {[$iterm isOutputSignal] ? "" : $iterm}}] ""]
+    set nested [expr {[llength $loads] > [llength $own]}]
+    if {$nested} {
+      set targets $own
+    } else {
+      set targets [list [[$::block findInst $parent] findITerm A]]
+    }
+    dict set found $parent [list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] $targets $nested]
   }
   return $found
 }
@@ -308,12 +320,15 @@ foreach clock {clk hclk} {
       [expr {[tcl::mathfunc::min {*}$arrivals] * 1e12}] [expr {$latest * 1e12}]]
     set counts {}
     dict for {parent entry} $found {
-      lassign $entry arrival input
+      lassign $entry arrival targets nested
       set count [expr {int(($latest - $arrival) / $step + ($pass ? 0.5 : 0.0))}]
       if {$count <= 0} continue
-      lassign [$input getAvgXY] found_xy x y
+      if {$nested} {
+        puts "cts: $parent drives other tree buffers, delayed at its [llength $targets] leaves"
+      }
       for {set index 0} {$index < $count} {incr index} {
-        add_delay [list $input] [list [microns $x] [microns $y]]
+        lassign [[lindex $targets 0] getAvgXY] found_xy x y
+        add_delay $targets [list [microns $x] [microns $y]]
       }
       dict set counts $parent [list $count $arrival]
     }
@@ -322,11 +337,15 @@ foreach clock {clk hclk} {
     puts "cts: $clock, $total delay buffers ahead of [dict size $counts] branches"
     estimate_parasitics -placement
     set now [branches $clock]
+    # A branch delayed at its leaves has a new parent, and is left out of the measure.
     set gained 0.0
+    set measured 0
     dict for {parent entry} $counts {
+      if {![dict exists $now $parent]} continue
       set gained [expr {$gained + [lindex [dict get $now $parent] 0] - [lindex $entry 1]}]
+      incr measured [lindex $entry 0]
     }
-    set step [expr {max(5e-12, $gained / $total)}]
+    set step [expr {$measured ? max(5e-12, $gained / $measured) : $step}]
     puts [format "cts: %.1f ps a delay buffer" [expr {$step * 1e12}]]
   }
 }

@@ -14,6 +14,17 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
+# A round does some of three steps: clock (clock driver sizes and the slice balance), repair
+# (slew, setup and hold in the functional mode) and shift (hold in the shift mode, with that
+# mode's SDC). The rounds route and extract in between, so that each step is timed on the routed
+# result of the one before. Resized clock drivers move their branches by up to 25 ps once routed,
+# which a repair in the same round cannot see.
+set steps $::env(ECO_STEPS)
+foreach item $steps {
+  if {$item ni {clock repair shift}} { error "eco: unknown step $item" }
+}
+puts "eco: steps $steps"
+
 # Parasitics
 # Sign-off's SPEF of each corner, or the one that the final stage extracted. Extracting here would
 # drop the router's patches, and the router would then find hundreds of thousands of markers.
@@ -92,7 +103,9 @@ proc repair_clock_slew {limit} {
   }
   puts "eco: $resized clock drivers resized, [dict size [slow_clock_drivers $pins $limit]] still over $limit ps at SS"
 }
-repair_clock_slew 70
+if {"clock" in $steps} {
+  repair_clock_slew 70
+}
 
 # Slice clock balance
 # The tree stage balances the slices against the top's registers on estimated wires. Delay buffers
@@ -123,29 +136,31 @@ proc slice_offset {} {
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + $::insertion - [dict get $means ss]}]
 }
 
-set insertion [view_insertion]
-set slice_root [$block findInst clock_slices_root]
-if {$slice_root eq "NULL"} { error "eco: no clock_slices_root" }
-lassign [[$slice_root findITerm A] getAvgXY] found root_x root_y
-set step 15e-12
-set added 0
-set offset [slice_offset]
-while {$offset < -max(8e-12, $step / 2) && $added < 24} {
-  puts [format "eco: slice registers %.1f ps after the top's registers" [expr {$offset * 1e12}]]
-  set count [expr {max(1, min(24 - $added, int(-$offset / $step)))}]
-  for {set index 0} {$index < $count} {incr index} {
-    set input [$slice_root findITerm A]
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -net [[$input getNet] getName] \
-      -load_pins [list [sta::find_pin clock_slices_root/A]] \
-      -location [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]] \
-      -buffer_name eco_slice_delay_[incr added] -net_name eco_slice_delay_$added
-  }
-  set previous $offset
+if {"clock" in $steps} {
+  set insertion [view_insertion]
+  set slice_root [$block findInst clock_slices_root]
+  if {$slice_root eq "NULL"} { error "eco: no clock_slices_root" }
+  lassign [[$slice_root findITerm A] getAvgXY] found root_x root_y
+  set step 15e-12
+  set added 0
   set offset [slice_offset]
-  set step [expr {max(5e-12, abs($offset - $previous) / $count)}]
+  while {$offset < -max(8e-12, $step / 2) && $added < 24} {
+    puts [format "eco: slice registers %.1f ps after the top's registers" [expr {$offset * 1e12}]]
+    set count [expr {max(1, min(24 - $added, int(-$offset / $step)))}]
+    for {set index 0} {$index < $count} {incr index} {
+      set input [$slice_root findITerm A]
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -net [[$input getNet] getName] \
+        -load_pins [list [sta::find_pin clock_slices_root/A]] \
+        -location [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]] \
+        -buffer_name eco_slice_delay_[incr added] -net_name eco_slice_delay_$added
+    }
+    set previous $offset
+    set offset [slice_offset]
+    set step [expr {max(5e-12, abs($offset - $previous) / $count)}]
+  }
+  puts [format "eco: slice registers %.1f ps after the top's registers, %d delay buffers" [expr {$offset * 1e12}] $added]
+  corner_summary "eco, slices balanced"
 }
-puts [format "eco: slice registers %.1f ps after the top's registers, %d delay buffers" [expr {$offset * 1e12}] $added]
-corner_summary "eco, slices balanced"
 
 # Repair
 # Parasitics of nets that the repair splits or adds are not known until the routes are extracted
@@ -153,21 +168,26 @@ corner_summary "eco, slices balanced"
 # times it: scan enable and test mode held at 0, which keeps D and SI checks and leaves the scan
 # enable tree out. The request queues' write-enable trees in the north strip reach 0.57 ns of slew
 # at SS (320 ps allowed) in the first routed top, so electrical repair comes first.
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_design -slew_margin 20 -cap_margin 10
-corner_summary "eco, slew repaired"
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+if {"repair" in $steps} {
+  repair_design -slew_margin 20 -cap_margin 10
+  corner_summary "eco, slew repaired"
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  repair_timing -hold -hold_margin $hold_margin
+  set_platform_dont_use
+  corner_summary "eco, repaired"
+}
 
-# Hold is repaired with the slices' clock-to-output where flat timing puts it. At FF, slice 4's
-# ar_user[25] leaves 175 ps after its clk pin in flat timing and 189 ps in the view with the SDC's
-# early derate of 0.905, so the repair takes 0.84 and the SDC's value comes back for the reports.
-set slice_cells [get_cells -filter "ref_name == saury_slice" *]
-set_timing_derate -early 0.84 -cell_delay $slice_cells
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin $hold_margin
-set_platform_dont_use
-set_timing_derate -early 0.905 -cell_delay $slice_cells
-corner_summary "eco, repaired"
+# Shift hold
+# The SDC is the shift mode's. Its paths that the functional mode leaves untimed (reset removal
+# at the synchronizers, which test mode bypasses) get their hold buffers here, and shift setup has
+# over 800 ps to spare.
+if {"shift" in $steps} {
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  repair_timing -hold -hold_margin $hold_margin
+  set_platform_dont_use
+  corner_summary "eco, shift hold repaired"
+}
 
 # Legalize new and resized cells only
 # Cells left as they were are locked, so that only the repair's own cells move.
@@ -218,34 +238,12 @@ dict for {name net} $touched {
 }
 global_route -end_incremental -allow_congestion
 
-# The router can still stop on DRT-1231 at a pin of a net that it has to rip up. Once, the wires
-# of every net within 3 um of each such pin are destroyed too, and
-# the router starts again from the incremental global route.
+# The router can still stop on DRT-1231 at a pin of a net that it has to rip up. Its partial routes
+# then stay, and a second run keeps them as done: after destroying only the nets within 3 um of the
+# pin, 1,452 markers stayed through 64 passes. Every signal wire is destroyed instead, and the
+# router starts again from the global routes (41 minutes on 14 threads for the whole top).
 proc stuck_in {text} {
   return [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text]
-}
-proc destroy_wires_near {pin_name reach} {
-  set block [ord::get_db_block]
-  set iterm [$block findITerm $pin_name]
-  if {$iterm eq "NULL"} { set iterm [$block findITerm [string map {\\ {}} $pin_name]] }
-  if {$iterm eq "NULL"} { error "eco: no pin $pin_name" }
-  set box [[$iterm getInst] getBBox]
-  set margin [expr {round($reach * [$block getDefUnits])}]
-  set destroyed 0
-  foreach inst [$block getInsts] {
-    set other [$inst getBBox]
-    if {[$other xMax] < [$box xMin] - $margin || [$other xMin] > [$box xMax] + $margin ||
-        [$other yMax] < [$box yMin] - $margin || [$other yMin] > [$box yMax] + $margin} continue
-    foreach term [$inst getITerms] {
-      set net [$term getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
-      }
-    }
-  }
-  puts "eco: $destroyed more nets rewired near $pin_name"
 }
 # The router's messages are read from a tee, because the stage's log file is not yet flushed when
 # the router stops.
@@ -256,7 +254,11 @@ if {$failed} {
   set stuck {}
   foreach {match pin} [stuck_in $router_messages] { lappend stuck $pin }
   if {![llength $stuck]} { error "eco: detailed_route stopped: $message" }
-  foreach pin [lsort -unique $stuck] { destroy_wires_near $pin 3.0 }
+  puts "eco: detailed_route stopped at [lsort -unique $stuck], every signal net routed again"
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+  }
   detailed_route -verbose 1
 }
 check_antennas

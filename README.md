@@ -112,13 +112,15 @@ Open (each stands in `signoff/pending`):
   of its M5 supply pins, so the drop along the slice's own straps counts as
   the top's (2.90% / 3.79%), while the layout feeds those straps every
   8 um; `make ir-landings` stands in;
-- flat timing (`make flat-timing`): hold at FF -13.8 ps from the top's
-  `slice_req_data` registers into the slices' input registers, which the
-  views read about 14 ps better, and -26.0 ps in shift at the `rst_n`
-  removal above. Flat timing meets setup at SS (+15.8 ps) where the views
-  read -51.5 ps: a slice's view carries its own late derate, and the top's
-  SDC must derate it again, because sign-off's sdc check wants 5% late on
-  every instance;
+- flat timing (`make flat-timing`): the figures in the table above were
+  read before the check joined the two levels' parasitics at the slice
+  pins, and left the top's wire off every slice output; joined, flat
+  timing reads setup at SS -41.0 ps on the same path as the views
+  (-51.5 ps), hold at FF -15.0 ps from the top's `slice_req_data`
+  registers into the slices' input registers, and -21.5 ps in shift at the
+  `rst_n` removal above. The views carry no derate (write_timing_model
+  takes none), and their setup and hold arcs leave out the slice's own
+  margins at its inputs, which the top's constraints now add;
 - the register skew aimed at 50 ps is 98.6 ps on the routed top: the leaf
   level brought gated and ungated registers together, but the routed clock
   nets of the tree's upper levels and its repair buffers spread the
@@ -138,10 +140,10 @@ needs Debian's `rumur`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests, the four-state simulation, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice through global placement with its checks, and `signoff run --early` at both levels |
-| `make signoff` | both levels from RTL to GDS, `signoff run` on the slice and then the top, `make own-checks` and `make handoff` (several hours) |
+| `make signoff` | both levels from RTL to GDS, `signoff run` on the slice beside the top's flow and then on the top, `make own-checks` and `make handoff` (several hours, 15 cores) |
 | `make slice-final slice-views slice-reports` | slice synthesis to GDS, its abstract and timing views (one corner a session), timing reports per corner and mode |
 | `make slice-eco` | the scripted ECO stage on the routed slice (not needed at this commit) |
-| `make top-final top-eco top-timing` | top synthesis to GDS with the slices merged, the ECO on the routed top (`7_eco`, the database that sign-off reads; `7_2_eco`, a second round, is built with `make build/saury_top/7_2_eco.odb`), and the routed timing per corner and mode (needs the slice views) |
+| `make top-final top-eco top-timing` | top synthesis to GDS with the slices merged, the ECO on the routed top in three rounds (`7_eco` clock drivers and slice balance, `7_2_eco` functional repair, `7_3_eco` shift-mode hold, the database that sign-off reads), and the routed timing per corner and mode (needs the slice views) |
 | `make ir-sources`, `make slice-ir-sources` | the top's supply feed points on its M9 straps (`signoff/saury_top.sources.toml`) and the slice's at the top's landings on its M5 straps (`signoff/saury_slice.sources.toml`), both generated and committed |
 | `make handoff` | the views for chip integration in `build/handoff` (GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode, a manifest), listed in the integration notes |
 | `make own-checks` | flat timing, clock report, Vt shares, scan shift, four-state simulation, withdrawn-macro and layout checks on the final databases |
