@@ -231,22 +231,22 @@ top was built on.
 =======================  ==============  ==========  ========================================
 file                     corner or mode  stage       contents
 =======================  ==============  ==========  ========================================
-saury_top.gds            none            7_1_supply  whole block with the eight slices merged
+saury_top.gds            none            7_2_eco     whole block with the eight slices merged
 saury_slice.gds          none            6_final     one slice, as merged into the top
-saury_top.lef            none            7_1_supply  abstract of the top
+saury_top.lef            none            7_2_eco     abstract of the top
 saury_slice.lef          none            6_final     abstract of the slice
-saury_top_ss.lib         SS, func        7_1_supply  timing model of the top
-saury_top_tt.lib         TT, func        7_1_supply  timing model of the top
-saury_top_ff.lib         FF, func        7_1_supply  timing model of the top
+saury_top_ss.lib         SS, func        7_2_eco     timing model of the top
+saury_top_tt.lib         TT, func        7_2_eco     timing model of the top
+saury_top_ff.lib         FF, func        7_2_eco     timing model of the top
 saury_slice_ss.lib       SS, func        6_final     timing model of the slice
 saury_slice_tt.lib       TT, func        6_final     timing model of the slice
 saury_slice_ff.lib       FF, func        6_final     timing model of the slice
-saury_top.v              none            7_1_supply  netlist, each slice as a cell
+saury_top.v              none            7_2_eco     netlist, each slice as a cell
 saury_slice.v            none            6_final     netlist of the slice
-saury_top.spef           SS, TT and FF   7_1_supply  parasitics of the top's own nets
+saury_top.spef           SS, TT and FF   7_2_eco     parasitics of the top's own nets
 saury_slice.spef         SS, TT and FF   6_final     parasitics of one slice, for all eight
-saury_top_func.sdc       func            7_1_supply  constraints of the top
-saury_top_shift.sdc      shift           7_1_supply  constraints of the top
+saury_top_func.sdc       func            7_2_eco     constraints of the top
+saury_top_shift.sdc      shift           7_2_eco     constraints of the top
 saury_slice_func.sdc     func            6_final     constraints of the slice
 saury_slice_shift.sdc    shift           6_final     constraints of the slice
 =======================  ==============  ==========  ========================================
@@ -257,6 +257,13 @@ and an obstruction over the whole area on every layer it uses, the supply
 layer included. Each timing model was written in a session with only its
 corner loaded, in functional mode, from constraints without a driving cell
 on the clock pins, because the model would count that driver into every arc.
+OpenSTA writes each delay arc from the latest path without any derate, and
+one table serves both early and late, so a model's clock-to-output is late
+for hold. The setup and hold arcs leave out the block's own derate on its
+input paths and clock tree. The top's constraints allow for this at each
+slice by an early derate of 0.905 and a clock uncertainty on the slice's
+clock pin (18 ps hold, 50 ps setup), and the same care is needed wherever
+the top's model is used.
 The kit has one set of extraction rules, so each level has one SPEF, and
 every corner uses it. The SDC files are the committed constraints as the
 final database was timed with them, written out by OpenSTA. Their port

@@ -35,6 +35,11 @@ run  level   stage reached          WNS (ns)   TNS (ns)    hold (ns)   overflow 
 24   top     ECO, routed, extracted -0.0516    -2.060      -0.0049 FF  0         0                      11_top_rebuild.rst
 25   top     second ECO round       -0.0184    -0.0685     +0.0076 FF  0         1,452                  11_top_rebuild.rst
 26   top     full sign-off, FAIL    -0.0515    -2.105      -0.0049 FF  0         0      5,591 (76.8%)   11_top_rebuild.rst
+27   top     clock tree             +0.0169    0           +0.0063 FF                                   12_top_closure.rst
+28   top     global route, repaired +0.0062    0           +0.0037 FF  0                                12_top_closure.rst
+29   top     detailed route, final  -0.0313    -0.349      -0.0207 FF  0         0                      12_top_closure.rst
+30   top     ECO clock round        -0.0228                -0.0307 FF            953                    12_top_closure.rst
+31   top     full sign-off, FAIL    -0.0313    -0.349      -0.0063 FF  0         0      5,502 (76.7%)   12_top_closure.rst
 ===  ======  =====================  =========  ==========  ==========  ========  =====  ==============  ===========================
 
 Run 6 is the slice's clock tree, routing and fill on the scripts of commit
@@ -81,3 +86,11 @@ run signoff/saury_top.toml --record -j 14`` on ``7_eco``, whose hold column
 gives FF in func (shift-mode removal is -0.0357 at FF) and whose area is
 sign-off's cell area.
 
+Runs 27 to 31 are the top placed again on the flow of commit ff3babb, with
+the slices' margins in the top's constraints and the branch balance that
+delays a nested tree buffer at its own leaves (``make top-eco``, 12 threads,
+placement on 4). Run 30 is the ECO's clock round before its router stopped
+on DRT-1231, with its estimated timing and the markers of the in-session
+full reroute that followed; three later attempts stopped on other pins.
+Run 31 is ``signoff run signoff/saury_top.toml -D top_final=6_final
+--record -j 14``, whose hold column gives FF in func and shift alike.

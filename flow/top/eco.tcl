@@ -15,13 +15,13 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # A round does some of three steps: clock (clock driver sizes and the slice balance), repair
-# (slew, setup and hold in the functional mode) and shift (hold in the shift mode, with that
-# mode's SDC). The rounds route and extract in between, so that each step is timed on the routed
-# result of the one before. Resized clock drivers move their branches by up to 25 ps once routed,
-# which a repair in the same round cannot see.
+# (slew, setup and hold in the functional mode) and reset (hold of the reset ports into their
+# synchronizers, as the shift mode times it). The rounds route and extract in between, so that a
+# repair is timed on the routed clock. Resized clock drivers move their branches by up to 25 ps
+# once routed, which a repair in the same round cannot see.
 set steps $::env(ECO_STEPS)
 foreach item $steps {
-  if {$item ni {clock repair shift}} { error "eco: unknown step $item" }
+  if {$item ni {clock repair reset}} { error "eco: unknown step $item" }
 }
 puts "eco: steps $steps"
 
@@ -178,15 +178,25 @@ if {"repair" in $steps} {
   corner_summary "eco, repaired"
 }
 
-# Shift hold
-# The SDC is the shift mode's. Its paths that the functional mode leaves untimed (reset removal
-# at the synchronizers, which test mode bypasses) get their hold buffers here, and shift setup has
-# over 800 ps to spare.
-if {"shift" in $steps} {
+# Reset removal
+# In shift mode, test mode passes rst_n and hresetn straight to the reset pins, and their removal
+# at the synchronizers and at cfg_hreadyout is timed against the ports' budgets (0 ps after the
+# clock's mean arrival). The functional SDC leaves these paths without hold check, so the repair
+# puts that check back with the shift mode's input delays, and takes it off again for the reports.
+# No other pin is reached from these ports while test mode is 0.
+if {"reset" in $steps} {
+  source /opt/signoff/sdc.tcl
+  set reset_ports [get_ports {rst_n hresetn}]
+  unset_path_exceptions -hold -from $reset_ports
+  set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
+  set_input_delay {*}[at_mean_arrival hclk] -min 0 [get_ports hresetn]
+  report_checks -path_delay min -from $reset_ports -scenes ff -format end -group_path_count 8 -digits 1
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
   repair_timing -hold -hold_margin $hold_margin
   set_platform_dont_use
-  corner_summary "eco, shift hold repaired"
+  report_checks -path_delay min -from $reset_ports -scenes ff -format end -group_path_count 8 -digits 1
+  set_false_path -hold -from $reset_ports
+  corner_summary "eco, reset removal repaired"
 }
 
 # Legalize new and resized cells only
@@ -219,16 +229,21 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# Nets that the router could not reach in an earlier run of this stage: it stopped on DRT-1231
-# (a pin without an access point) on a net that the repair had not touched. Their wires are
-# destroyed too, so that the router computes the pins' access again.
-set stuck_pins {u_xbar.g_slice[7].u_column.g_port[1].u_queue.head[60]$_DFF_P_/SE}
-foreach name $stuck_pins {
-  # the database keeps the netlist's escaped brackets in instance names
-  set iterm [$block findITerm [string map {[ \\[ ] \\]} $name]]
-  if {$iterm eq "NULL"} { error "eco: no pin $name" }
-  set net [$iterm getNet]
-  dict set touched [$net getName] $net
+# An earlier attempt of this round stopped the router on DRT-1231 (a pin without an access
+# point) at a net that the repair had not touched. In the top's first rounds, rewiring only the
+# nets at those pins let the router stop at another pin each time, three times in a row, all in
+# dense logic with no changed cell nearby. Such an attempt destroys every signal wire and routes
+# the whole top again from the global routes, in a fresh session.
+set reroute_all [expr {[file exists $::env(STUCK_FILE)] && [file size $::env(STUCK_FILE)] > 0}]
+if {$reroute_all} {
+  set handle [open $::env(STUCK_FILE)]
+  puts "eco: the last attempt stopped at [string trim [read $handle]], every signal net rewired"
+  close $handle
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
 }
 puts "eco: [dict size $touched] nets rewired"
 dict for {name net} $touched {
@@ -238,10 +253,10 @@ dict for {name net} $touched {
 }
 global_route -end_incremental -allow_congestion
 
-# The router can still stop on DRT-1231 at a pin of a net that it has to rip up. Its partial routes
-# then stay, and a second run keeps them as done: after destroying only the nets within 3 um of the
-# pin, 1,452 markers stayed through 64 passes. Every signal wire is destroyed instead, and the
-# router starts again from the global routes (41 minutes on 14 threads for the whole top).
+# The router can stop on DRT-1231 at a pin of a net that it has to rip up. Run again in the same
+# session, it keeps the first attempt's partial routes as done: destroying the nets within 3 um of
+# the pin left 1,452 markers, and destroying every signal wire 953, after 64 passes each. The pins
+# go to STUCK_FILE instead, and the stage exits with status 3, so that make starts the round again.
 proc stuck_in {text} {
   return [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text]
 }
@@ -254,12 +269,11 @@ if {$failed} {
   set stuck {}
   foreach {match pin} [stuck_in $router_messages] { lappend stuck $pin }
   if {![llength $stuck]} { error "eco: detailed_route stopped: $message" }
-  puts "eco: detailed_route stopped at [lsort -unique $stuck], every signal net routed again"
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-  }
-  detailed_route -verbose 1
+  set handle [open $::env(STUCK_FILE) a]
+  puts $handle [join [lsort -unique $stuck] "\n"]
+  close $handle
+  puts "eco: detailed_route stopped at [lsort -unique $stuck], written to $::env(STUCK_FILE)"
+  exit 3
 }
 check_antennas
 

@@ -20,10 +20,13 @@ clock trees are drawn in `runs/images/top_clock_tree.png`.
 Slice figures come from the full sign-off run `signoff run
 signoff/saury_slice.toml --record` at commit 9464157, on the routed slice of
 commit 72620f2 (runs/10_slice_ir_landings.rst). Top figures come from the
-full sign-off run `signoff run signoff/saury_top.toml --record -j 14` on
-`7_eco`, built by `make top-eco TOP_THREADS=14` on the flow of commit
-74e5e14 (runs/11_top_rebuild.rst), and from `make own-checks` on the same
-databases, unless the table names another run.
+full sign-off run `signoff run signoff/saury_top.toml -D top_final=6_final
+--record -j 14` on `6_final`, built by `make top-eco` (12 threads) on the
+flow of commit ff3babb, whose ECO stage did not complete
+(runs/12_top_closure.rst), and from `make own-checks
+TOP_FINAL=build/saury_top/6_final` on the same databases, unless the table
+names another run. The sign-off run's verdict was FAIL (clocks); the clock
+slew row was added to `signoff/pending` after it.
 
 | target | specification | result | from |
 |---|---|---|---|
@@ -42,23 +45,23 @@ databases, unless the table names another run.
 | slice cells, utilization | 22,000 planned | 22,019 synthesized, 27,237 placed, 56.2% | slice full run |
 | slice outline | at most 14,714 um2 | die 126.144 x 116.640 um (14,713.4 um2), core 121.824 x 112.320 um | slice full run |
 | MISS_ENTRIES | 8 to 24 | 8 | RTL |
-| SLVT share | at most 35% | slice 12.3%, top 3.8% | `make own-checks` |
+| SLVT share | at most 35% | slice 12.3%, top 4.1% | `make own-checks` |
 | coverage, lines / branches | at least 90% | slice 100 / 100%, top 99.6 / 99.7% | full runs |
 | mutants, all / control | 26 of 30, 14 of 20 | slice 28 / 19, top 28 / 16 | full runs |
 | references to the withdrawn fakeram_256x128 | none | none | `make check-withdrawn-all` |
-| top cells | 26,000 planned | 25,705 synthesized, 33,058 placed and routed | top full run |
+| top cells | 26,000 planned | 25,705 synthesized, 32,200 placed and routed | top full run |
 | top outline | at most 162,895 um2, 2:1 | die 570.780 x 285.390 um (162,894.9 um2), core 568.620 x 283.230 um | top full run |
-| top sign-off | SIGNOFF PASS | FAIL: 25 passed; failed: crossings (passes since, see below); open: slack, electrical, ir | top full run |
-| top setup WNS, func, SS / TT / FF | no violation | -51.5 ps (101 endpoints, TNS -2.105 ns) / +229.3 / +334.1 ps | top full run |
-| top hold WNS, func, SS / TT / FF | no violation | +16.2 / +6.4 / -4.9 ps (16 endpoints, TNS -24 ps) | top full run |
-| top shift setup / hold WNS | no violation | +872.1 (SS) / -35.7 (FF, rst_n removal), -14.3 (TT) ps | top full run |
-| top slew, capacitance | within Liberty | 4 pins over 0.32 ns at SS (worst 0.403 ns) | top full run |
-| top register clock at SS | skew at most 50 ps (aim) | 385.6 ps mean (504.5 before), skew 98.6 ps (105.7 before), clock slew 53.7 ps | top full run, `make clock-report` |
-| top DRC, LVS, router, grid | clean | 0 beyond stock (124,174 stock-rule markers), LVS clean (traced), 0, pass | top full run |
-| top IR drop | at most 2.0% (top's share of 3%) | sign-off 2.90% (VDD) / 3.79% (VSS) at the slices' pin middles ('tool:' row); own check 1.92% (VDD) / 1.52% (VSS) at the slices' landings, 0.99% / 0.54% at the top's cells | top full run, `make ir-landings` |
-| top power, workload at TT | | 307.6 mW (302.2 mW in the eight slices) | top full run |
-| top utilization | | 76.8% with slices | top full run |
-| flat timing across both levels | no violation | setup SS +15.8 ps (func), +872.1 ps (shift); hold SS +16.2 ps; hold FF -13.8 ps in func (top to slice inputs, TNS -225 ps), -26.0 ps in shift (rst_n removal) | `make flat-timing` |
+| top sign-off | SIGNOFF PASS | FAIL: 25 passed; failed: clocks (now pending); open: slack, electrical, ir | top full run |
+| top setup WNS, func, SS / TT / FF | no violation | -31.3 ps (23 endpoints, TNS -0.349 ns) / +206.3 / +350.4 ps | top full run |
+| top hold WNS, func, SS / TT / FF | no violation | +10.9 / +1.8 / -6.3 ps (20 endpoints, TNS -53 ps) | top full run |
+| top shift setup / hold WNS | no violation | +866.5 (SS) / -6.3 (FF, scan_in[1] into a slice) ps; reset removal +17.9 ps (FF) | top full run |
+| top slew, capacitance | within Liberty | 81 pins over 0.32 ns at SS (worst 0.427 ns), 12 at TT, 29 at FF; capacitance within | top full run |
+| top register clock at SS | skew at most 50 ps (aim) | 436.9 ps mean, skew 77.9 ps (98.6 ps on the last build), port skew 26.6 ps; clock slew 64.5 ps at TT (at most 60) | top full run, `make clock-report` |
+| top DRC, LVS, router, grid | clean | 0 beyond stock (123,338 stock-rule markers), LVS clean (traced), 0, pass | top full run |
+| top IR drop | at most 2.0% (top's share of 3%) | sign-off 2.90% (VDD) / 3.79% (VSS) at the slices' pin middles ('tool:' row); own check 1.92% (VDD) / 1.52% (VSS) at the slices' landings, 0.97% / 0.53% at the top's cells | top full run, `make ir-landings` |
+| top power, workload at TT | | 307.7 mW (302.2 mW in the eight slices) | top full run |
+| top utilization | | 76.7% with slices | top full run |
+| flat timing across both levels | no violation | setup SS -31.3 ps (func), +866.5 ps (shift); hold SS +7.1 ps; hold FF -10.7 ps in func and shift (slice AR outputs into the AR merges, TNS -233 ps) | `make flat-timing` |
 | scan shift through every chain | passes | slice 4 chains, 1,364 shifts; top 20 chains, 2,931 shifts; both pass | `make scan-shift` |
 
 ## Status
@@ -81,50 +84,45 @@ Closed at this commit:
   where it stands; it judges the AHB outputs from the first edge of every
   fabric reset and drives back-to-back pipelined transfers with wait
   states; coverage in CI at both levels;
-- the top rebuilt from synthesis with a clock tree built from its leaves
-  (each clock gate cloned per group of at most 20 registers, beside its
-  registers), its whole supply grid built in the floorplan stage, and
-  long nets buffered on global routes; routed clean and through the ECO,
-  with 25 sign-off checks passing, among them function, equivalence,
-  gate-level simulation, power, DRC, LVS, routing, grid, clocks, sdc,
-  levels and the outline goals; crossings passes on this commit's
-  configuration (`signoff run --only crossings`), where `hresetn` setting
-  `cfg_hreadyout` is listed with its reason and is not verified by the
-  check;
+- the top built with a clock tree from its leaves (each clock gate cloned
+  per group of at most 20 registers, beside its registers), its whole
+  supply grid in the floorplan stage, and long nets buffered on global
+  routes; routed clean to `6_final` with 25 sign-off checks passing, among
+  them function, equivalence, gate-level simulation, crossings, power,
+  DRC, LVS, routing, grid, sdc, levels and the outline goals;
+- the top's constraints add the slices' own margins that the views leave
+  out (18 ps of hold and 50 ps of setup uncertainty on the slices' clock
+  pins), and flat timing joins both levels' parasitics at the slice pins,
+  so that it now reads the same setup as sign-off;
 - the hand-off views (`make handoff`) and the integration notes;
 - the project's own checks, each shown to fail on a bad input
-  (`make check-cases`).
+  (`make check-cases`, 17 cases).
 
 Open (each stands in `signoff/pending`):
 
-- setup at SS, -51.5 ps on 101 endpoints, slice `ar_valid` through the AR
-  merge into `m0_araddr`; the ECO repaired to +16.3 ps on the final
-  stage's parasitics and lost 68 ps once its 2,372 rewired nets were
-  extracted, and the slices' registers sit 20 ps after the top's mean,
-  which the ECO's balance does not correct. A second ECO round reached
-  -18.4 ps but its router stopped on a pin without access (DRT-1231) and
-  kept 1,452 markers;
-- hold at FF, -4.9 ps on 16 endpoints, and shift-mode removal of `rst_n` at
-  the core reset synchronizer (-35.7 ps at FF): the ECO repairs the
-  functional mode only;
-- slew, 4 pins over 0.32 ns at SS, at the ECO's own `max_cap` buffers;
-- IR drop, a 'tool:' row: sign-off draws each slice's power at the middle
-  of its M5 supply pins, so the drop along the slice's own straps counts as
-  the top's (2.90% / 3.79%), while the layout feeds those straps every
-  8 um; `make ir-landings` stands in;
-- flat timing (`make flat-timing`): the figures in the table above were
-  read before the check joined the two levels' parasitics at the slice
-  pins, and left the top's wire off every slice output; joined, flat
-  timing reads setup at SS -41.0 ps on the same path as the views
-  (-51.5 ps), hold at FF -15.0 ps from the top's `slice_req_data`
-  registers into the slices' input registers, and -21.5 ps in shift at the
-  `rst_n` removal above. The views carry no derate (write_timing_model
-  takes none), and their setup and hold arcs leave out the slice's own
-  margins at its inputs, which the top's constraints now add;
-- the register skew aimed at 50 ps is 98.6 ps on the routed top: the leaf
-  level brought gated and ungated registers together, but the routed clock
-  nets of the tree's upper levels and its repair buffers spread the
-  branches again (58 ps on global routes).
+- the ECO did not complete on this build: its clock round stopped the
+  router on DRT-1231 (a pin without an access point) at a new untouched pin
+  on each of four attempts, so sign-off judged `6_final`. The ECO now
+  routes every signal net again after a first such stop; that path has not
+  run yet;
+- setup at SS, -31.3 ps on 23 endpoints, from the core reset synchronizer
+  (clocked 63 ps after the register mean) across the die to the event
+  counters, and the crossbar queues' heads;
+- hold at FF, -6.3 ps on 20 endpoints, in both modes (the ECO's hold
+  repair did not run);
+- slew, 81 pins over 0.32 ns at SS, and clock-pin slew 64.5 ps at TT on 61
+  pins (at most 60): the ECO's slew repair and clock-driver resizing did
+  not run;
+- IR drop, a 'tool:' row, unchanged with signoff 1.6d: sign-off draws each
+  slice's power at the middle of its M5 supply pins, so the drop along the
+  slice's own straps counts as the top's (2.90% / 3.79%), while the layout
+  feeds those straps every 8 um; `make ir-landings` stands in (1.92% /
+  1.52%);
+- flat timing (`make flat-timing`): setup at SS -31.3 ps on the same path
+  as sign-off, hold at FF -10.7 ps from the slices' AR outputs into the AR
+  merges, where the views read -5.0 ps;
+- the register skew aimed at 50 ps is 77.9 ps on the routed top (98.6 ps
+  on the last build).
 
 ## Tools
 
@@ -143,7 +141,7 @@ needs Debian's `rumur`.
 | `make signoff` | both levels from RTL to GDS, `signoff run` on the slice beside the top's flow and then on the top, `make own-checks` and `make handoff` (several hours, 15 cores) |
 | `make slice-final slice-views slice-reports` | slice synthesis to GDS, its abstract and timing views (one corner a session), timing reports per corner and mode |
 | `make slice-eco` | the scripted ECO stage on the routed slice (not needed at this commit) |
-| `make top-final top-eco top-timing` | top synthesis to GDS with the slices merged, the ECO on the routed top in three rounds (`7_eco` clock drivers and slice balance, `7_2_eco` functional repair, `7_3_eco` shift-mode hold, the database that sign-off reads), and the routed timing per corner and mode (needs the slice views) |
+| `make top-final top-eco top-timing` | top synthesis to GDS with the slices merged, the ECO on the routed top in two rounds (`7_eco` clock drivers and slice balance, `7_2_eco` functional repair and the shift mode's reset removal, the database that sign-off reads), and the routed timing per corner and mode (needs the slice views) |
 | `make ir-sources`, `make slice-ir-sources` | the top's supply feed points on its M9 straps (`signoff/saury_top.sources.toml`) and the slice's at the top's landings on its M5 straps (`signoff/saury_slice.sources.toml`), both generated and committed |
 | `make handoff` | the views for chip integration in `build/handoff` (GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode, a manifest), listed in the integration notes |
 | `make own-checks` | flat timing, clock report, Vt shares, scan shift, four-state simulation, withdrawn-macro and layout checks on the final databases |
