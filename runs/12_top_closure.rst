@@ -157,9 +157,26 @@ attempt  pin without access point
 All three flops sit in dense logic with hold cells and buffers around them,
 and no resized or new cell within 1.5 um. The ECO now gives up on the
 incremental route after the first such stop and routes every signal net
-again in a fresh session (about 45 minutes on 12 threads). That path has not
-run yet. The functional repair and the reset step were therefore not run on
-this build, and sign-off judged ``6_final``.
+again in a fresh session. The functional repair and the reset step were
+not run on this build, and sign-off judged ``6_final``.
+
+After sign-off, ``make build/saury_top/7_eco.odb`` ran the clock round on
+this flow. Its first attempt stopped at ``tail[73]/D`` again, and the second
+routed every signal net afresh to 0 markers, as the route stage had
+(14,518, 2,331 and down to 0 in the same passes):
+
+.. code-block:: text
+
+    eco: the last attempt stopped at ...u_queue.tail\[73\]$_DFF_P_/D, every signal net rewired
+    eco: 33544 nets rewired
+    [INFO DRT-0199]   Number of violations = 0.
+    eco: 24 clock drivers over 70 ps at SS, extracted
+    eco, extracted: ss setup WNS -13.3 TNS -52.2, hold WNS 4.2 TNS 0.0 ps
+    eco, extracted: ff setup WNS 340.2 TNS 0.0, hold WNS -29.5 TNS -536.9 ps
+
+The resized clock drivers took setup at SS from -31.3 to -13.3 ps and hold
+at FF from -20.7 to -29.5 ps, on the round's own extraction. The second
+round (functional repair and reset removal) has not run.
 
 Sign-off on 6_final
 -------------------
@@ -209,5 +226,6 @@ tenth of a picosecond. Flat hold at FF is 5.7 ps worse than the views on
 the slices' ``ar_user`` and ``ar_addr`` outputs into the AR merges, so the
 slices' early derate of 0.905 is a few picoseconds short there.
 
-Not run on this build: the ECO's functional repair and reset step, the
-hand-off views, and ``signoff run --release``.
+Not run on this build: the ECO's second round (functional repair and reset
+removal), sign-off on an ECO database, the hand-off views, and ``signoff run
+--release``.

@@ -19,27 +19,28 @@ run  level   stage reached          WNS (ns)   TNS (ns)    hold (ns)   overflow 
 8    top     clock tree             -0.0245    -0.0263     -0.0012 FF                    87% w/ slices   07_top_backend.rst
 9    top     global route           -0.213     -26.8       -0.0036 FF  1,333                            07_top_backend.rst
 10   top     full sign-off, OPEN                                                                         07_top_backend.rst
-11   top     global route (trial)                                               864                     08_top_route.rst
+11   top     global route (trial)                                      864                              08_top_route.rst
 12   top     clock tree             -0.0209    -0.0695     -0.0036 FF                                   08_top_route.rst
-13   top     global route, repaired -0.0104    -0.0338     +0.0050 FF  99                               08_top_route.rst
+13   top     global route repaired  -0.0104    -0.0338     +0.0050 FF  99                               08_top_route.rst
 14   top     detailed route, GDS    -0.0643    -1.133      -0.0500 FF  0         5                      08_top_route.rst
 15   top     sign-off on 6_final                                                                         08_top_route.rst
 16   top     final, nets renamed    -0.0646    -3.659      -0.0117 FF  0         5                      09_top_eco.rst
-17   top     ECO, routed, extracted -0.0476    -0.1087     +0.0050 FF  0         0                      09_top_eco.rst
+17   top     ECO routed, extracted  -0.0476    -0.1087     +0.0050 FF  0         0                      09_top_eco.rst
 18   top     full sign-off, OPEN    -0.0471    -0.106      +0.0043 FF  0         0                      09_top_eco.rst
 19   slice   full sign-off, PASS    +0.0305    0           +0.0075 FF  0         0      3,982 (56.2%)   10_slice_ir_landings.rst
 20   top     clock tree             +0.0173    0           +0.0043 FF                                   11_top_rebuild.rst
-21   top     global route, repaired -0.1062    -0.844      +0.0037 FF  0                                11_top_rebuild.rst
-22   top     global route, repaired +0.0062    0           +0.0037 FF  0                                11_top_rebuild.rst
+21   top     global route repaired  -0.1062    -0.844      +0.0037 FF  0                                11_top_rebuild.rst
+22   top     global route repaired  +0.0062    0           +0.0037 FF  0                                11_top_rebuild.rst
 23   top     detailed route, final  -0.0364    -0.813      -0.0291 FF  0         0                      11_top_rebuild.rst
-24   top     ECO, routed, extracted -0.0516    -2.060      -0.0049 FF  0         0                      11_top_rebuild.rst
+24   top     ECO routed, extracted  -0.0516    -2.060      -0.0049 FF  0         0                      11_top_rebuild.rst
 25   top     second ECO round       -0.0184    -0.0685     +0.0076 FF  0         1,452                  11_top_rebuild.rst
 26   top     full sign-off, FAIL    -0.0515    -2.105      -0.0049 FF  0         0      5,591 (76.8%)   11_top_rebuild.rst
 27   top     clock tree             +0.0169    0           +0.0063 FF                                   12_top_closure.rst
-28   top     global route, repaired +0.0062    0           +0.0037 FF  0                                12_top_closure.rst
+28   top     global route repaired  +0.0062    0           +0.0037 FF  0                                12_top_closure.rst
 29   top     detailed route, final  -0.0313    -0.349      -0.0207 FF  0         0                      12_top_closure.rst
 30   top     ECO clock round        -0.0228                -0.0307 FF            953                    12_top_closure.rst
 31   top     full sign-off, FAIL    -0.0313    -0.349      -0.0063 FF  0         0      5,502 (76.7%)   12_top_closure.rst
+32   top     ECO clock, rerouted    -0.0133    -0.0522     -0.0295 FF  0         0                      12_top_closure.rst
 ===  ======  =====================  =========  ==========  ==========  ========  =====  ==============  ===========================
 
 Run 6 is the slice's clock tree, routing and fill on the scripts of commit
@@ -93,4 +94,6 @@ placement on 4). Run 30 is the ECO's clock round before its router stopped
 on DRT-1231, with its estimated timing and the markers of the in-session
 full reroute that followed; three later attempts stopped on other pins.
 Run 31 is ``signoff run signoff/saury_top.toml -D top_final=6_final
---record -j 14``, whose hold column gives FF in func and shift alike.
+--record -j 14``, whose hold column gives FF in func and shift alike. Run
+32 is the clock round again on the flow of this record's last commit, its
+second attempt routing every signal net afresh, with its own extraction.

@@ -103,8 +103,10 @@ Open (each stands in `signoff/pending`):
 - the ECO did not complete on this build: its clock round stopped the
   router on DRT-1231 (a pin without an access point) at a new untouched pin
   on each of four attempts, so sign-off judged `6_final`. The ECO now
-  routes every signal net again after a first such stop; that path has not
-  run yet;
+  routes every signal net again after a first such stop. Run so after
+  sign-off, the clock round routed clean and read setup -13.3 ps at SS and
+  hold -29.5 ps at FF on its own extraction; the second round (repair and
+  reset removal) has not run;
 - setup at SS, -31.3 ps on 23 endpoints, from the core reset synchronizer
   (clocked 63 ps after the register mean) across the die to the event
   counters, and the crossbar queues' heads;
