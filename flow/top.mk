@@ -85,7 +85,7 @@ $(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.hash
 	$(TOP_OPENROAD) -log $(TOP)/logs/5_1_grt.log flow/top/grt.tcl
 
 $(TOP)/5_2_repair.hash: $(TOP)/5_1_grt.odb FORCE
-	@$(STAMP) $@ $(TOP)/5_1_grt.odb $(TOP_SLICE_VIEWS) $(TOP_FUNC_SDC) flow/top/grt_repair.tcl $(TOP_BACK)
+	@$(STAMP) $@ $(TOP)/5_1_grt.odb $(TOP_SLICE_VIEWS) $(TOP_FUNC_SDC) flow/top/grt_repair.tcl flow/top/clock_slew.tcl $(TOP_BACK)
 
 $(TOP)/5_2_repair.odb: $(TOP)/5_2_repair.hash
 	$(TOP_ENV) ODB_IN=$(TOP)/5_1_grt.odb SDC=$(TOP_FUNC_SDC) ODB_OUT=$@ REPORTS=$(TOP)/reports \
@@ -101,7 +101,7 @@ $(TOP)/5_route.odb: $(TOP)/5_route.hash
 # The netlist, DEF and SPEF come from the same session as the database, and the GDS is
 # streamed from that DEF with the slice's GDS merged in.
 $(TOP)/6_final.hash: $(TOP)/5_route.odb FORCE
-	@$(STAMP) $@ $(TOP)/5_route.odb $(TOP_FUNC_SDC) flow/top/finish.tcl flow/top/net_names.tcl $(TOP_BACK)
+	@$(STAMP) $@ $(TOP)/5_route.odb $(TOP_FUNC_SDC) flow/top/finish.tcl flow/top/net_names.tcl flow/top/clock_slew.tcl $(TOP_BACK)
 
 $(TOP)/6_final.odb: $(TOP)/6_final.hash
 	$(TOP_ENV) ODB_IN=$(TOP)/5_route.odb SDC=$(TOP_FUNC_SDC) ODB_OUT=$@ \
@@ -146,19 +146,12 @@ TOP_ECO_SPEF_FILES := $(if $(TOP_ECO_SPEF),$(TOP_ECO_SPEF)/ss.spef $(TOP_ECO_SPE
 # (SS and FF), $(4) further inputs of its stamp, $(5) its steps, $(6) its SDC
 define eco_round
 $$(TOP)/$(1).hash: $(2).odb FORCE
-	@$$(STAMP) $$@ $(2).odb $$(TOP_SLICE_VIEWS) $(6) flow/top/eco.tcl flow/top/net_names.tcl $$(TOP_BACK) $(4) -- ECO_STEPS=$(5)
+	@$$(STAMP) $$@ $(2).odb $$(TOP_SLICE_VIEWS) $(6) flow/top/eco.tcl flow/top/clock_slew.tcl flow/top/net_names.tcl $$(TOP_BACK) $(4) -- ECO_STEPS=$(5)
 
-# A round that stops the router on DRT-1231 exits with status 3 and names the pins in its .stuck
-# file, and its second attempt routes every signal net again.
 $$(TOP)/$(1).odb: $$(TOP)/$(1).hash
-	rm -f $$(TOP)/$(1).stuck $$(TOP)/logs/$(1)_[0-9].log
-	for attempt in 1 2; do \
-	  $$(TOP_ENV) ODB_IN=$(2).odb SDC=$(6) ECO_STEPS="$(5)" ODB_OUT=$$@ STUCK_FILE=$$(TOP)/$(1).stuck \
-	  NETLIST_OUT=$$(TOP)/$(1).v DEF_OUT=$$(TOP)/$(1).def SPEF_OUT=$$(TOP)/$(1).spef \
-	  $(3) $$(TOP_OPENROAD) -log $$(TOP)/logs/$(1)_$$$$attempt.log flow/top/eco.tcl && break; \
-	  status=$$$$?; [ $$$$status -eq 3 ] && [ $$$$attempt -lt 2 ] || exit $$$$status; \
-	done
-	cp $$(TOP)/logs/$(1)_$$$$(ls $$(TOP)/logs | grep -c '^$(1)_[0-9].log').log $$(TOP)/logs/$(1).log
+	$$(TOP_ENV) ODB_IN=$(2).odb SDC=$(6) ECO_STEPS="$(5)" ODB_OUT=$$@ \
+	NETLIST_OUT=$$(TOP)/$(1).v DEF_OUT=$$(TOP)/$(1).def SPEF_OUT=$$(TOP)/$(1).spef \
+	$(3) $$(TOP_OPENROAD) -log $$(TOP)/logs/$(1).log flow/top/eco.tcl
 
 $$(TOP)/$(1).v $$(TOP)/$(1).def $$(TOP)/$(1).spef: $$(TOP)/$(1).odb ;
 
@@ -174,13 +167,13 @@ endef
 
 TOP_ECO_SPEF_ARGS := $(if $(TOP_ECO_SPEF),SPEF_SS=$(TOP_ECO_SPEF)/ss.spef SPEF_FF=$(TOP_ECO_SPEF)/ff.spef,SPEF_SS=$(TOP)/6_final.spef SPEF_FF=$(TOP)/6_final.spef)
 
-# Two rounds, the second on the first's extraction: the clock drivers and the slice balance,
-# then the functional repair and the reset removal of the shift mode.
-$(eval $(call eco_round,7_eco,$(TOP)/6_final,$(TOP_ECO_SPEF_ARGS),$(TOP_ECO_SPEF_FILES),clock,$(TOP_FUNC_SDC)))
-$(eval $(call eco_round,7_2_eco,$(TOP)/7_eco,SPEF_SS=$(TOP)/7_eco.spef SPEF_FF=$(TOP)/7_eco.spef,$(TOP)/7_eco.spef,repair reset,$(TOP_FUNC_SDC)))
+# One round on the final stage's extraction: the clock drivers that routing put over the limit and
+# the slice balance, the functional repair and the reset removal of the shift mode. The clock
+# drivers are sized before routing (flow/top/grt_repair.tcl), so that few move here.
+$(eval $(call eco_round,7_eco,$(TOP)/6_final,$(TOP_ECO_SPEF_ARGS),$(TOP_ECO_SPEF_FILES),clock repair reset,$(TOP_FUNC_SDC)))
 
 # The database that sign-off, the own checks and the hand-off read
-TOP_FINAL ?= $(TOP)/7_2_eco
+TOP_FINAL ?= $(TOP)/7_eco
 
 .PHONY: top-eco
 top-eco: $(TOP_FINAL).odb $(TOP_FINAL).gds

@@ -94,24 +94,51 @@ slice-ir-sources:
 	  openroad -python -no_splash -exit -threads 1 scripts/slice_ir_sources.py
 
 # All of the above on the final databases of both levels, one line each in
-# build/checks/summary.txt. Every check runs even after one has failed.
-OWN_CHECK_TARGETS := slice-layout-checks cell-shares check-withdrawn-all clock-report flat-timing ir-landings xcheck scan-shift
+# build/checks/summary.txt. Every check runs even after one has failed. The
+# early checks read only the flow's databases and can run beside the top's
+# sign-off; the late ones read what that sign-off run writes.
+OWN_CHECKS_EARLY := slice-layout-checks cell-shares clock-report xcheck scan-shift
+OWN_CHECKS_LATE := check-withdrawn-all flat-timing ir-landings
 
+# $(1) the checks, $(2) their summary file
+define run_checks
+mkdir -p $(OWN_CHECKS)
+: > $(2)
+failed=0; \
+for check in $(1); do \
+  log=$(OWN_CHECKS)/$$check.log; \
+  if $(MAKE) -s --no-print-directory $$check SLICE_CHECK_ODB=$(SLICE_FINAL_ODB) TOP_CHECK_ODB=$(TOP_FINAL_ODB) \
+      > $$log 2>&1; then \
+    result=PASS; line=$$(grep -v '^make' $$log | tail -n 1); \
+  else \
+    result=FAIL; failed=1; line=$$(grep -m 1 -E 'FAIL|Error' $$log || tail -n 1 $$log); \
+  fi; \
+  printf '%-20s %s  %s\n' $$check $$result "$$line" | tee -a $(2); \
+done; \
+exit $$failed
+endef
+
+.PHONY: own-checks-early own-checks-late
+own-checks-early:
+	rm -rf $(OWN_CHECKS)/clock_report
+	$(call run_checks,$(OWN_CHECKS_EARLY),$(OWN_CHECKS)/summary_early.txt)
+
+own-checks-late:
+	rm -rf $(OWN_CHECKS)/flat_timing
+	$(call run_checks,$(OWN_CHECKS_LATE),$(OWN_CHECKS)/summary_late.txt)
+
+# Both parts in turn, or only the summary when OWN_CHECKS_DONE=1 (make signoff
+# runs the parts itself)
+OWN_CHECKS_DONE ?=
 own-checks:
-	mkdir -p $(OWN_CHECKS)
-	rm -rf $(OWN_CHECKS)/clock_report $(OWN_CHECKS)/flat_timing
-	: > $(OWN_CHECKS)/summary.txt
 	failed=0; \
-	for check in $(OWN_CHECK_TARGETS); do \
-	  log=$(OWN_CHECKS)/$$check.log; \
-	  if $(MAKE) -s --no-print-directory $$check SLICE_CHECK_ODB=$(SLICE_FINAL_ODB) TOP_CHECK_ODB=$(TOP_FINAL_ODB) \
-	      > $$log 2>&1; then \
-	    result=PASS; line=$$(grep -v '^make' $$log | tail -n 1); \
-	  else \
-	    result=FAIL; failed=1; line=$$(grep -m 1 -E 'FAIL|Error' $$log || tail -n 1 $$log); \
-	  fi; \
-	  printf '%-20s %s  %s\n' $$check $$result "$$line" | tee -a $(OWN_CHECKS)/summary.txt; \
-	done; \
+	if [ -z "$(OWN_CHECKS_DONE)" ]; then \
+	  $(MAKE) --no-print-directory own-checks-early || failed=1; \
+	  $(MAKE) --no-print-directory own-checks-late || failed=1; \
+	fi; \
+	cat $(OWN_CHECKS)/summary_early.txt $(OWN_CHECKS)/summary_late.txt > $(OWN_CHECKS)/summary.txt || failed=1; \
+	awk '$$2 != "PASS" { bad = 1 } END { exit bad }' $(OWN_CHECKS)/summary.txt || failed=1; \
+	[ $$(wc -l < $(OWN_CHECKS)/summary.txt) -eq $(words $(OWN_CHECKS_EARLY) $(OWN_CHECKS_LATE)) ] || failed=1; \
 	for table in $(OWN_CHECKS)/flat_timing/summary.txt $(OWN_CHECKS)/clock_report/*.txt; do \
 	  if [ -f $$table ]; then echo; cat $$table; fi; \
 	done >> $(OWN_CHECKS)/summary.txt; \

@@ -16,9 +16,9 @@ set dbu [$block getDefUnits]
 
 # A round does some of three steps: clock (clock driver sizes and the slice balance), repair
 # (slew, setup and hold in the functional mode) and reset (hold of the reset ports into their
-# synchronizers, as the shift mode times it). The rounds route and extract in between, so that a
-# repair is timed on the routed clock. Resized clock drivers move their branches by up to 25 ps
-# once routed, which a repair in the same round cannot see.
+# synchronizers, as the shift mode times it). Resized clock drivers move their branches by up to
+# 25 ps once routed, which a repair in the same round cannot see; the global route repair sizes
+# them before routing, so that this round finds few and can run all three steps.
 set steps $::env(ECO_STEPS)
 foreach item $steps {
   if {$item ni {clock repair reset}} { error "eco: unknown step $item" }
@@ -42,67 +42,9 @@ remove_fillers
 global_route -start_incremental
 
 # Clock slew
-# Routed, some of the tree stage's delay buffers (BUFx2) and leaf cells drive longer wires than the
-# placement estimated: in one build a BUFx2 at the foot of a branch took 101 ps and left that
-# branch 45 ps behind the others. Every cell that drives a clock pin (a register's, a leaf's or a
-# tree buffer's) at over 70 ps of slew at SS gets the next larger size of its kind, until none is
-# over. This shortens the late branches and leaves the early ones as they are.
-set buffer_sizes {BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
-  BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-set gate_sizes {ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
-
-proc clock_pins {} {
-  set pins [all_registers -clock_pins]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK" && ![string match clock_* [$net getName]]} continue
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
-        lappend pins [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      }
-    }
-  }
-  return [lsort -unique $pins]
-}
-
-proc slow_clock_drivers {pins limit} {
-  set drivers {}
-  foreach pin $pins {
-    if {[get_property $pin slew_max] <= $limit} continue
-    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
-    if {$driver eq ""} continue
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-    dict set drivers [$inst getName] $inst
-  }
-  return $drivers
-}
-
-proc repair_clock_slew {limit} {
-  set db [ord::get_db]
-  set pins [clock_pins]
-  set resized 0
-  set kept {}
-  for {set round 0} {$round < 6} {incr round} {
-    set drivers [slow_clock_drivers $pins $limit]
-    set changed 0
-    dict for {name inst} $drivers {
-      set master [[$inst getMaster] getName]
-      set sizes [expr {[string match ICG* $master] ? $::gate_sizes : $::buffer_sizes}]
-      set size [lsearch -exact $sizes $master]
-      if {$size < 0 || $size + 1 >= [llength $sizes]} {
-        dict set kept $name $master
-        continue
-      }
-      $inst swapMaster [$db findMaster [lindex $sizes [expr {$size + 1}]]]
-      incr resized
-      incr changed
-    }
-    if {$changed == 0} break
-  }
-  dict for {name master} $kept {
-    puts "eco: clock driver $name ($master) left as it is"
-  }
-  puts "eco: $resized clock drivers resized, [dict size [slow_clock_drivers $pins $limit]] still over $limit ps at SS"
-}
+# The global route repair sized the clock drivers on estimated wires (flow/top/clock_slew.tcl);
+# this catches those that the routed wires put over the limit.
+source flow/top/clock_slew.tcl
 if {"clock" in $steps} {
   repair_clock_slew 70
 }
@@ -229,23 +171,19 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# An earlier attempt of this round stopped the router on DRT-1231 (a pin without an access
-# point) at a net that the repair had not touched. In the top's first rounds, rewiring only the
-# nets at those pins let the router stop at another pin each time, three times in a row, all in
-# dense logic with no changed cell nearby. Such an attempt destroys every signal wire and routes
-# the whole top again from the global routes, in a fresh session.
-set reroute_all [expr {[file exists $::env(STUCK_FILE)] && [file size $::env(STUCK_FILE)] > 0}]
-if {$reroute_all} {
-  set handle [open $::env(STUCK_FILE)]
-  puts "eco: the last attempt stopped at [string trim [read $handle]], every signal net rewired"
-  close $handle
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
+# Rewiring only these nets stopped the router on DRT-1231 (a pin without an access point) in five
+# attempts out of five over the last two builds, each time at a pin of a net that the repair had
+# not touched, in dense logic with no changed cell within 1.5 um; a retry in the same session kept
+# 953 to 1,452 markers. Destroying every signal wire and routing the whole top again from the
+# global routes, in a fresh session, routed clean (58 minutes on 12 threads). The round therefore
+# destroys every signal wire from the start.
+set rewired [dict size $touched]
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+    dict set touched [$net getName] $net
   }
 }
-puts "eco: [dict size $touched] nets rewired"
+puts "eco: $rewired nets changed, [dict size $touched] signal nets rewired"
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -253,28 +191,7 @@ dict for {name net} $touched {
 }
 global_route -end_incremental -allow_congestion
 
-# The router can stop on DRT-1231 at a pin of a net that it has to rip up. Run again in the same
-# session, it keeps the first attempt's partial routes as done: destroying the nets within 3 um of
-# the pin left 1,452 markers, and destroying every signal wire 953, after 64 passes each. The pins
-# go to STUCK_FILE instead, and the stage exits with status 3, so that make starts the round again.
-proc stuck_in {text} {
-  return [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text]
-}
-# The router's messages are read from a tee, because the stage's log file is not yet flushed when
-# the router stops.
-utl::teeStringBegin
-set failed [catch {detailed_route -verbose 1} message]
-set router_messages [utl::teeStringEnd]
-if {$failed} {
-  set stuck {}
-  foreach {match pin} [stuck_in $router_messages] { lappend stuck $pin }
-  if {![llength $stuck]} { error "eco: detailed_route stopped: $message" }
-  set handle [open $::env(STUCK_FILE) a]
-  puts $handle [join [lsort -unique $stuck] "\n"]
-  close $handle
-  puts "eco: detailed_route stopped at [lsort -unique $stuck], written to $::env(STUCK_FILE)"
-  exit 3
-}
+detailed_route -verbose 1
 check_antennas
 
 # Fill

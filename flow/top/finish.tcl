@@ -44,3 +44,6 @@ report_design_area
 corner_summary "final"
 report_checks -path_delay max -scenes ss -digits 1
 report_checks -path_delay min -scenes ff -digits 1
+report_check_types -max_slew -max_capacitance -scenes ss -violators -digits 3
+source flow/top/clock_slew.tcl
+puts "final: [dict size [slow_clock_drivers [clock_pins] 70]] clock drivers over 70 ps at SS"
