@@ -231,22 +231,22 @@ top was built on.
 =======================  ==============  ==========  ========================================
 file                     corner or mode  stage       contents
 =======================  ==============  ==========  ========================================
-saury_top.gds            none            7_2_eco     whole block with the eight slices merged
+saury_top.gds            none            7_eco       whole block with the eight slices merged
 saury_slice.gds          none            6_final     one slice, as merged into the top
-saury_top.lef            none            7_2_eco     abstract of the top
+saury_top.lef            none            7_eco       abstract of the top
 saury_slice.lef          none            6_final     abstract of the slice
-saury_top_ss.lib         SS, func        7_2_eco     timing model of the top
-saury_top_tt.lib         TT, func        7_2_eco     timing model of the top
-saury_top_ff.lib         FF, func        7_2_eco     timing model of the top
+saury_top_ss.lib         SS, func        7_eco       timing model of the top
+saury_top_tt.lib         TT, func        7_eco       timing model of the top
+saury_top_ff.lib         FF, func        7_eco       timing model of the top
 saury_slice_ss.lib       SS, func        6_final     timing model of the slice
 saury_slice_tt.lib       TT, func        6_final     timing model of the slice
 saury_slice_ff.lib       FF, func        6_final     timing model of the slice
-saury_top.v              none            7_2_eco     netlist, each slice as a cell
+saury_top.v              none            7_eco       netlist, each slice as a cell
 saury_slice.v            none            6_final     netlist of the slice
-saury_top.spef           SS, TT and FF   7_2_eco     parasitics of the top's own nets
+saury_top.spef           SS, TT and FF   7_eco       parasitics of the top's own nets
 saury_slice.spef         SS, TT and FF   6_final     parasitics of one slice, for all eight
-saury_top_func.sdc       func            7_2_eco     constraints of the top
-saury_top_shift.sdc      shift           7_2_eco     constraints of the top
+saury_top_func.sdc       func            7_eco       constraints of the top
+saury_top_shift.sdc      shift           7_eco       constraints of the top
 saury_slice_func.sdc     func            6_final     constraints of the slice
 saury_slice_shift.sdc    shift           6_final     constraints of the slice
 =======================  ==============  ==========  ========================================

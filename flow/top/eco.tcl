@@ -110,12 +110,16 @@ if {"clock" in $steps} {
 # times it: scan enable and test mode held at 0, which keeps D and SI checks and leaves the scan
 # enable tree out. The request queues' write-enable trees in the north strip reach 0.57 ns of slew
 # at SS (320 ps allowed) in the first routed top, so electrical repair comes first.
+# Hold gets 4 ps more than the stages before: flat timing read the slices' AR outputs into the AR
+# merges 5.7 ps worse at FF than the views did, since the slices' own early derate on their output
+# paths is a few picoseconds short of the top's 0.905.
+set eco_hold_margin [expr {$hold_margin + 4}]
 if {"repair" in $steps} {
   repair_design -slew_margin 20 -cap_margin 10
   corner_summary "eco, slew repaired"
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $eco_hold_margin
   set_platform_dont_use
   corner_summary "eco, repaired"
 }

@@ -140,13 +140,13 @@ needs Debian's `rumur`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests, the four-state simulation, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice through global placement with its checks, and `signoff run --early` at both levels |
-| `make signoff` | both levels from RTL to GDS, `signoff run` on the slice beside the top's flow and then on the top, `make own-checks` and `make handoff` (several hours, 15 cores) |
+| `make signoff` | both levels from RTL to GDS, `signoff run` on the slice beside the top's flow and then on the top with the database checks of `make own-checks` beside it, the checks that read its output, and `make handoff` (several hours, 15 cores) |
 | `make slice-final slice-views slice-reports` | slice synthesis to GDS, its abstract and timing views (one corner a session), timing reports per corner and mode |
 | `make slice-eco` | the scripted ECO stage on the routed slice (not needed at this commit) |
-| `make top-final top-eco top-timing` | top synthesis to GDS with the slices merged, the ECO on the routed top in two rounds (`7_eco` clock drivers and slice balance, `7_2_eco` functional repair and the shift mode's reset removal, the database that sign-off reads), and the routed timing per corner and mode (needs the slice views) |
+| `make top-final top-eco top-timing` | top synthesis to GDS with the slices merged, the ECO on the routed top in one round (`7_eco`: clock drivers over their limit, slice balance, functional repair and the shift mode's reset removal, then every signal net routed again; the database that sign-off reads), and the routed timing per corner and mode (needs the slice views) |
 | `make ir-sources`, `make slice-ir-sources` | the top's supply feed points on its M9 straps (`signoff/saury_top.sources.toml`) and the slice's at the top's landings on its M5 straps (`signoff/saury_slice.sources.toml`), both generated and committed |
 | `make handoff` | the views for chip integration in `build/handoff` (GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode, a manifest), listed in the integration notes |
-| `make own-checks` | flat timing, clock report, Vt shares, scan shift, four-state simulation, withdrawn-macro and layout checks on the final databases |
+| `make own-checks` | flat timing, clock report, Vt shares, scan shift, four-state simulation, withdrawn-macro and layout checks on the final databases (`own-checks-early` reads only the databases, `own-checks-late` what the top's sign-off run wrote) |
 | `make check-cases` | each own check on its bad input from `tests/cases`; passes only if every one fails |
 | `make model` | both Murphi models (outside CI) |
 | `make pictures` | the layout pictures in `runs/images`, among them the routed top's signals and clock trees (`make top-pictures`) |
