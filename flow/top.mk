@@ -78,14 +78,14 @@ $(TOP)/4_1_shift.odb: $(TOP)/4_1_shift.hash
 	$(TOP_OPENROAD) -log $(TOP)/logs/4_1_shift.log flow/top/shift_hold.tcl
 
 $(TOP)/5_1_grt.hash: $(TOP)/4_1_shift.odb FORCE
-	@$(STAMP) $@ $(TOP)/4_1_shift.odb $(TOP_SLICE_VIEWS) $(TOP_FUNC_SDC) flow/top/grt.tcl $(TOP_BACK)
+	@$(STAMP) $@ $(TOP)/4_1_shift.odb $(TOP_SLICE_VIEWS) $(TOP_FUNC_SDC) flow/top/grt.tcl flow/top/clock_slew.tcl $(TOP_BACK)
 
 $(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.hash
 	$(TOP_ENV) ODB_IN=$(TOP)/4_1_shift.odb SDC=$(TOP_FUNC_SDC) ODB_OUT=$@ REPORTS=$(TOP)/reports \
 	$(TOP_OPENROAD) -log $(TOP)/logs/5_1_grt.log flow/top/grt.tcl
 
 $(TOP)/5_2_repair.hash: $(TOP)/5_1_grt.odb FORCE
-	@$(STAMP) $@ $(TOP)/5_1_grt.odb $(TOP_SLICE_VIEWS) $(TOP_FUNC_SDC) flow/top/grt_repair.tcl flow/top/clock_slew.tcl $(TOP_BACK)
+	@$(STAMP) $@ $(TOP)/5_1_grt.odb $(TOP_SLICE_VIEWS) $(TOP_FUNC_SDC) flow/top/grt_repair.tcl $(TOP_BACK)
 
 $(TOP)/5_2_repair.odb: $(TOP)/5_2_repair.hash
 	$(TOP_ENV) ODB_IN=$(TOP)/5_1_grt.odb SDC=$(TOP_FUNC_SDC) ODB_OUT=$@ REPORTS=$(TOP)/reports \

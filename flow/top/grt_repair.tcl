@@ -21,16 +21,6 @@ corner_summary "global route"
 # As in the tree stage, scan enable is free for hold repair and held for setup.
 global_route -start_incremental
 
-# Clock drivers
-# Routed, the tree's drivers came out slower than these estimates: the last top built to 6_final
-# had 61 clock pins over the 60 ps limit at TT (64.5 ps), and the ECO that resized 99 drivers
-# after routing moved branches by up to 25 ps and cost a second full detailed route. They are
-# sized here, on the global routes, so that the router and the repairs below see the tree as it
-# will be. The limit is the clock-pin slew limit at TT, taken at SS, which leaves the difference
-# between the corners (about a fifth) for the routed wires.
-source flow/top/clock_slew.tcl
-repair_clock_slew 60
-corner_summary "global route, clock drivers sized"
 
 # Long nets are buffered here, on the global routes, so that the new buffers are routed with the
 # rest and the routed top starts its ECO without slew or capacitance violations. A margin of 20%
