@@ -169,7 +169,7 @@ TOP_ECO_SPEF_ARGS := $(if $(TOP_ECO_SPEF),SPEF_SS=$(TOP_ECO_SPEF)/ss.spef SPEF_F
 
 # One round on the final stage's extraction: the clock drivers that routing put over the limit and
 # the slice balance, the functional repair and the reset removal of the shift mode. The clock
-# drivers are sized before routing (flow/top/grt_repair.tcl), so that few move here.
+# drivers are sized before routing (flow/top/grt.tcl), so that few move here.
 $(eval $(call eco_round,7_eco,$(TOP)/6_final,$(TOP_ECO_SPEF_ARGS),$(TOP_ECO_SPEF_FILES),clock repair reset,$(TOP_FUNC_SDC)))
 
 # The database that sign-off, the own checks and the hand-off read
