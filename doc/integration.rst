@@ -277,12 +277,12 @@ on each gate's output.
 What was not run or checked
 ---------------------------
 
-* The top is not signed off. Setup at SS, slew and the top's IR drop are
-  open, and the README gives the status and the figures (Targets and
+* The top is not signed off. Slew on two pins at SS and the top's IR drop
+  are open, and the README gives the status and the figures (Targets and
   results, Status).
-* Flat timing across both levels finds hold misses at FF on the paths from
-  the slices' AR outputs into the top's AR merges, where the top's own run on
-  the slices' timing models passes.
+* Flat timing across both levels finds hold misses at FF of a few
+  picoseconds on the paths from the slices' AR outputs into the top's AR
+  merges, where the top's own run on the slices' timing models passes.
 * The top's SS timing model gives ``clk`` a ``max_clock_tree_path`` below
   its ``min_clock_tree_path``. The writer seems to leave a slice's own tree
   out of one of the two, but this was not traced. The clock tree paths of

@@ -41,6 +41,12 @@ run  level   stage reached          WNS (ns)   TNS (ns)    hold (ns)   overflow 
 30   top     ECO clock round        -0.0228                -0.0307 FF            953                    12_top_closure.rst
 31   top     full sign-off, FAIL    -0.0313    -0.349      -0.0063 FF  0         0      5,502 (76.7%)   12_top_closure.rst
 32   top     ECO clock, rerouted    -0.0133    -0.0522     -0.0295 FF  0         0                      12_top_closure.rst
+33   slice   release sign-off PASS  +0.0305    0           +0.0075 FF  0         0      3,982 (56.2%)   13_release.rst
+34   top     clock tree             +0.0169    0           +0.0063 FF                                   13_release.rst
+35   top     global route repaired  +0.0075    0           +0.0025 FF  0                                13_release.rst
+36   top     detailed route, final  -0.0247    -0.0871     -0.0193 FF  0         0                      13_release.rst
+37   top     ECO routed, extracted  +0.0106    0           +0.0036 FF  0         0                      13_release.rst
+38   top     full sign-off, OPEN    +0.0106    0           +0.0026 FF  0         0      5,770 (76.9%)   13_release.rst
 ===  ======  =====================  =========  ==========  ==========  ========  =====  ==============  ===========================
 
 Run 6 is the slice's clock tree, routing and fill on the scripts of commit
@@ -97,3 +103,12 @@ Run 31 is ``signoff run signoff/saury_top.toml -D top_final=6_final
 --record -j 14``, whose hold column gives FF in func and shift alike. Run
 32 is the clock round again on the flow of this record's last commit, its
 second attempt routing every signal net afresh, with its own extraction.
+
+Runs 33 to 38 are release 1.0 (runs/13_release.rst): both levels built
+from an empty build folder in a fresh clone, the top on the flow of commit
+c6482d3 (``make signoff``, top stages on 12 threads, placement on 4). Run
+33 is ``signoff run signoff/saury_slice.toml --release`` on that build's
+slice; runs 34 to 37 carry the flow's own timing; run 38 is ``signoff run
+signoff/saury_top.toml --record -j 12`` on its ``7_eco``, whose hold
+column gives FF in func and shift alike and whose area is sign-off's cell
+area.

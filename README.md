@@ -17,16 +17,17 @@ clock trees are drawn in `runs/images/top_clock_tree.png`.
 
 ## Targets and results
 
-Slice figures come from the full sign-off run `signoff run
-signoff/saury_slice.toml --record` at commit 9464157, on the routed slice of
-commit 72620f2 (runs/10_slice_ir_landings.rst). Top figures come from the
-full sign-off run `signoff run signoff/saury_top.toml -D top_final=6_final
---record -j 14` on `6_final`, built by `make top-eco` (12 threads) on the
-flow of commit ff3babb, whose ECO stage did not complete
-(runs/12_top_closure.rst), and from `make own-checks
-TOP_FINAL=build/saury_top/6_final` on the same databases, unless the table
-names another run. The sign-off run's verdict was FAIL (clocks); the clock
-slew row was added to `signoff/pending` after it.
+Release 1.0 is the run of commit c6482d3 (runs/13_release.rst): both
+levels built from an empty build folder in a fresh clone by `make signoff`,
+after the slice's stages and the top's synthesis, whose inputs did not
+change, had been built there first. Slice figures come from its release
+run, `signoff run signoff/saury_slice.toml --release` on that build
+(SIGNOFF PASS; its figures equal the slice's record of commit 9464157).
+Top figures come from `signoff run signoff/saury_top.toml --record -j 12`
+on the release build's `7_eco` (commit 0e4290f, whose only change from
+c6482d3 is `signoff/pending`), and from the own checks of `make signoff`
+on the same databases, unless the table names another run. The top is
+not signed off: slew on two pins and the IR drop stay open.
 
 | target | specification | result | from |
 |---|---|---|---|
@@ -34,34 +35,34 @@ slew row was added to `signoff/pending` after it.
 | bursts issued per cycle, all hits | at least 2 | 2.000 | bench `+test=workload` |
 | hit latency, request to AR | at most 11 cycles | 10 | bench `+test=workload` |
 | fill latency, fill beat to AR | at most 11 cycles | 7 | bench `+test=workload` |
-| slice sign-off | SIGNOFF PASS | PASS, 28 checks | slice full run |
-| slice setup WNS, func, SS / TT / FF | no violation | +30.5 / +158.6 / +216.7 ps, TNS 0 | slice full run |
-| slice hold WNS, func, SS / TT / FF | no violation | +15.5 / +12.0 / +7.5 ps, TNS 0 | slice full run |
-| slice shift setup / hold WNS at SS | no violation | +5,721 / +15.5 ps | slice full run |
-| slice clock arrival at SS, skew | at most 250 ps | 224 ps mean, skew 38.7 ps | slice full run |
-| slice DRC, LVS, router violations | clean | 0 (11,195 stock-rule markers), clean, 0 | slice full run |
-| slice IR drop, fed at the top's landings | at most 1% | 0.68% (VSS), 0.59% (VDD) | slice full run |
-| slice power, workload at TT | | 37.8 mW | slice full run |
-| slice cells, utilization | 22,000 planned | 22,019 synthesized, 27,237 placed, 56.2% | slice full run |
-| slice outline | at most 14,714 um2 | die 126.144 x 116.640 um (14,713.4 um2), core 121.824 x 112.320 um | slice full run |
+| slice sign-off | SIGNOFF PASS | PASS, 29 checks, with the release bars (`--release`) | slice release run |
+| slice setup WNS, func, SS / TT / FF | no violation | +30.5 / +158.6 / +216.7 ps, TNS 0 | slice release run |
+| slice hold WNS, func, SS / TT / FF | no violation | +15.5 / +12.0 / +7.5 ps, TNS 0 | slice release run |
+| slice shift setup / hold WNS at SS | no violation | +5,721 / +15.5 ps | slice release run |
+| slice clock arrival at SS, skew | at most 250 ps | 224 ps mean, skew 38.7 ps | slice release run |
+| slice DRC, LVS, router violations | clean | 0 (11,195 stock-rule markers), clean, 0 | slice release run |
+| slice IR drop, fed at the top's landings | at most 1% | 0.68% (VSS), 0.59% (VDD) | slice release run |
+| slice power, workload at TT | | 37.8 mW | slice release run |
+| slice cells, utilization | 22,000 planned | 22,019 synthesized, 27,237 placed, 56.2% | slice release run |
+| slice outline | at most 14,714 um2 | die 126.144 x 116.640 um (14,713.4 um2), core 121.824 x 112.320 um | slice release run |
 | MISS_ENTRIES | 8 to 24 | 8 | RTL |
-| SLVT share | at most 35% | slice 12.3%, top 4.1% | `make own-checks` |
+| SLVT share | at most 35% | slice 12.3%, top 3.8% | `make own-checks` |
 | coverage, lines / branches | at least 90% | slice 100 / 100%, top 99.6 / 99.7% | full runs |
 | mutants, all / control | 26 of 30, 14 of 20 | slice 28 / 19, top 28 / 16 | full runs |
 | references to the withdrawn fakeram_256x128 | none | none | `make check-withdrawn-all` |
-| top cells | 26,000 planned | 25,705 synthesized, 32,200 placed and routed | top full run |
+| top cells | 26,000 planned | 25,705 synthesized, 34,667 placed and routed | top full run |
 | top outline | at most 162,895 um2, 2:1 | die 570.780 x 285.390 um (162,894.9 um2), core 568.620 x 283.230 um | top full run |
-| top sign-off | SIGNOFF PASS | FAIL: 25 passed; failed: clocks (now pending); open: slack, electrical, ir | top full run |
-| top setup WNS, func, SS / TT / FF | no violation | -31.3 ps (23 endpoints, TNS -0.349 ns) / +206.3 / +350.4 ps | top full run |
-| top hold WNS, func, SS / TT / FF | no violation | +10.9 / +1.8 / -6.3 ps (20 endpoints, TNS -53 ps) | top full run |
-| top shift setup / hold WNS | no violation | +866.5 (SS) / -6.3 (FF, scan_in[1] into a slice) ps; reset removal +17.9 ps (FF) | top full run |
-| top slew, capacitance | within Liberty | 81 pins over 0.32 ns at SS (worst 0.427 ns), 12 at TT, 29 at FF; capacitance within | top full run |
-| top register clock at SS | skew at most 50 ps (aim) | 436.9 ps mean, skew 77.9 ps (98.6 ps on the last build), port skew 26.6 ps; clock slew 64.5 ps at TT (at most 60) | top full run, `make clock-report` |
-| top DRC, LVS, router, grid | clean | 0 beyond stock (123,338 stock-rule markers), LVS clean (traced), 0, pass | top full run |
-| top IR drop | at most 2.0% (top's share of 3%) | sign-off 2.90% (VDD) / 3.79% (VSS) at the slices' pin middles ('tool:' row); own check 1.92% (VDD) / 1.52% (VSS) at the slices' landings, 0.97% / 0.53% at the top's cells | top full run, `make ir-landings` |
-| top power, workload at TT | | 307.7 mW (302.2 mW in the eight slices) | top full run |
-| top utilization | | 76.7% with slices | top full run |
-| flat timing across both levels | no violation | setup SS -31.3 ps (func), +866.5 ps (shift); hold SS +7.1 ps; hold FF -10.7 ps in func and shift (slice AR outputs into the AR merges, TNS -233 ps) | `make flat-timing` |
+| top sign-off | SIGNOFF PASS | OPEN: 27 passed; open: electrical (2 slew pins), ir ('tool:' row) | top full run |
+| top setup WNS, func, SS / TT / FF | no violation | +10.6 / +233.1 / +349.3 ps, TNS 0 | top full run |
+| top hold WNS, func, SS / TT / FF | no violation | +25.8 / +11.0 / +2.6 ps, TNS 0 | top full run |
+| top shift setup / hold WNS | no violation | +871.7 (SS) / +2.6 (FF) ps; reset removal +17.6 ps (FF) | top full run |
+| top slew, capacitance | within Liberty | 2 pins over 0.32 ns at SS (worst 0.3264 ns), none at TT and FF; capacitance within | top full run |
+| top register clock at SS | skew at most 50 ps (aim) | 416.0 ps mean, skew 76.7 ps, port skew 32.6 ps; clock slew 45.5 ps at TT (at most 60; 64.5 ps on the last build) | top full run, `make clock-report` |
+| top DRC, LVS, router, grid | clean | 0 beyond stock (124,386 stock-rule markers), LVS clean (traced), 0, pass | top full run |
+| top IR drop | at most 2.0% (top's share of 3%) | sign-off 2.90% (VDD) / 3.79% (VSS) at the slices' pin middles ('tool:' row); own check 1.92% (VDD) / 1.52% (VSS) at the slices' landings, 1.04% / 0.59% at the top's cells | top full run, `make ir-landings` |
+| top power, workload at TT | | 307.6 mW (302.2 mW in the eight slices) | top full run |
+| top utilization | | 76.9% with slices | top full run |
+| flat timing across both levels | no violation | setup SS +10.6 ps (func), +871.7 ps (shift); hold SS +23.2 ps; hold FF -1.7 ps in func and shift (slice AR outputs into the AR merges, TNS -4.9 ps) | `make flat-timing` |
 | scan shift through every chain | passes | slice 4 chains, 1,364 shifts; top 20 chains, 2,931 shifts; both pass | `make scan-shift` |
 
 ## Status
@@ -70,9 +71,8 @@ The RTL was frozen at commit d3ac61a and changed once since, at commit
 d459248: `cfg_hreadyout` is set by `hresetn` directly, so that it reads 1
 through every reset as AMBA AHB-Lite asks (the plan, RTL freeze).
 
-Signed off: the slice, in full in both modes (SIGNOFF PASS), with its IR
-drop now fed at the top's landings on its straps. The design as a whole is
-not signed off.
+Signed off: the slice, in full in both modes, with the release bars
+(SIGNOFF PASS in its release run). The design as a whole is not signed off.
 
 Closed at this commit:
 
@@ -86,45 +86,34 @@ Closed at this commit:
   states; coverage in CI at both levels;
 - the top built with a clock tree from its leaves (each clock gate cloned
   per group of at most 20 registers, beside its registers), its whole
-  supply grid in the floorplan stage, and long nets buffered on global
-  routes; routed clean to `6_final` with 25 sign-off checks passing, among
-  them function, equivalence, gate-level simulation, crossings, power,
-  DRC, LVS, routing, grid, sdc, levels and the outline goals;
+  supply grid in the floorplan stage, clock drivers sized and long nets
+  buffered on the global routes, and one ECO round that routes every net
+  again; in the release run, timing (setup and hold at every corner, in
+  both modes), clocks (clock-pin slew 45.5 ps at TT), function,
+  equivalence, gate-level simulation, crossings, power, DRC, LVS, routing,
+  grid, sdc, levels and the outline goals pass;
 - the top's constraints add the slices' own margins that the views leave
-  out (18 ps of hold and 50 ps of setup uncertainty on the slices' clock
-  pins), and flat timing joins both levels' parasitics at the slice pins,
-  so that it now reads the same setup as sign-off;
-- the hand-off views (`make handoff`) and the integration notes;
+  out, and flat timing joins both levels' parasitics at the slice pins;
+- `make signoff` from an empty build folder, with the hand-off views
+  (`make handoff`) and the integration notes;
 - the project's own checks, each shown to fail on a bad input
   (`make check-cases`, 17 cases).
 
 Open (each stands in `signoff/pending`):
 
-- the ECO did not complete on this build: its clock round stopped the
-  router on DRT-1231 (a pin without an access point) at a new untouched pin
-  on each of four attempts, so sign-off judged `6_final`. The ECO now
-  routes every signal net again after a first such stop. Run so after
-  sign-off, the clock round routed clean and read setup -13.3 ps at SS and
-  hold -29.5 ps at FF on its own extraction; the second round (repair and
-  reset removal) has not run;
-- setup at SS, -31.3 ps on 23 endpoints, from the core reset synchronizer
-  (clocked 63 ps after the register mean) across the die to the event
-  counters, and the crossbar queues' heads;
-- hold at FF, -6.3 ps on 20 endpoints, in both modes (the ECO's hold
-  repair did not run);
-- slew, 81 pins over 0.32 ns at SS, and clock-pin slew 64.5 ps at TT on 61
-  pins (at most 60): the ECO's slew repair and clock-driver resizing did
-  not run;
-- IR drop, a 'tool:' row, unchanged with signoff 1.6d: sign-off draws each
-  slice's power at the middle of its M5 supply pins, so the drop along the
-  slice's own straps counts as the top's (2.90% / 3.79%), while the layout
-  feeds those straps every 8 um; `make ir-landings` stands in (1.92% /
-  1.52%);
-- flat timing (`make flat-timing`): setup at SS -31.3 ps on the same path
-  as sign-off, hold at FF -10.7 ps from the slices' AR outputs into the AR
-  merges, where the views read -5.0 ps;
-- the register skew aimed at 50 ps is 77.9 ps on the routed top (98.6 ps
-  on the last build).
+- slew at SS on 2 pins, 0.3264 and 0.3259 ns (at most 0.32): two INVx5
+  cells that drive fill data (`half_fill_data[190]` and `[185]`) across
+  the die to four slices and a register. The ECO repaired slew on its
+  estimate of these nets before routing every net again;
+- IR drop, a 'tool:' row, unchanged with signoff 1.6d in the release run:
+  sign-off draws each slice's power at the middle of its M5 supply pins,
+  so the drop along the slice's own straps counts as the top's (2.90% /
+  3.79%), while the layout feeds those straps every 8 um; `make
+  ir-landings` stands in (1.92% / 1.52% at the landings);
+- flat timing (`make flat-timing`): hold at FF -1.7 ps (TNS -4.9 ps) from
+  `g_slice[4]`'s `ar_addr` and `ar_user` outputs into the AR merges'
+  receive queues; setup at SS +10.6 ps, as sign-off reads it;
+- the register skew aimed at 50 ps is 76.7 ps on the routed top.
 
 ## Tools
 
