@@ -198,6 +198,18 @@ check-cases:
 	  openroad -python -no_splash -exit -threads 1 scripts/slice_ir_sources.py,of them with a via stack)
 	$(call expect_failure,rail_array_missing,ODB_IN=$(TOP)/2_floorplan.odb ODB_OUT=$(CASES)/rail_array_missing.odb \
 	  $(CHECK_OPENROAD) tests/cases/rail_array_missing.tcl,without their M1-M2 array)
+	$(call expect_failure,place_unconstrained,THREADS=2 MODE=func ODB_IN=$(SLICE)/3_place.odb SDC=tests/cases/place_unconstrained.sdc \
+	  $(CHECK_OPENROAD) flow/slice/check_place.tcl,FAIL timing: check_setup found unconstrained)
+	$(call expect_failure,place_unmatched,THREADS=2 MODE=func ODB_IN=$(SLICE)/3_place.odb SDC=tests/cases/place_unmatched.sdc \
+	  $(CHECK_OPENROAD) flow/slice/check_place.tcl,FAIL sdc: get_ports req_last matches nothing)
+	ODB_IN=$(SLICE)/3_place.odb ODB_OUT=$(CASES)/place_macro_illegal.odb $(CHECK_OPENROAD) tests/cases/place_macro_illegal.tcl \
+	  > $(CASES)/place_macro_illegal_db.log 2>&1
+	$(call expect_failure,place_macro_illegal,THREADS=2 MODE=func ODB_IN=$(CASES)/place_macro_illegal.odb \
+	  $(CHECK_OPENROAD) flow/slice/check_place.tcl,FAIL macro: u_cache.u_tag_high.u_macro overlaps)
+	ODB_IN=$(SLICE)/3_place.odb ODB_OUT=$(CASES)/place_supply_open.odb $(CHECK_OPENROAD) tests/cases/place_supply_open.tcl \
+	  > $(CASES)/place_supply_open_db.log 2>&1
+	$(call expect_failure,place_supply_open,THREADS=2 MODE=func ODB_IN=$(CASES)/place_supply_open.odb \
+	  $(CHECK_OPENROAD) flow/slice/check_place.tcl,FAIL supply: .*/VDD is not on a POWER net)
 	echo "check-cases: every check failed on its bad input"
 
 # Pictures of the routed top, its signal routing and its clock trees, from
