@@ -1332,6 +1332,64 @@ static task test_core_reset();
   check_counters("after a test-mode reset");
   short_core_resets();
   core_reset_behind_access();
+  cache_after_core_reset();
+endtask
+
+// Before the reset, the last header of every miss-tracker entry in every slice lies in set 0.
+// The sweep after a reset clears set 0 first, so a header installed from an entry's old
+// contents just after the release would outlast it. The reset must empty the cache all the
+// same, and each header must be fetched again.
+static task cache_after_core_reset();
+  int tile_x [8][TRACKER_ENTRIES];
+  int tile_y [8][TRACKER_ENTRIES];
+  logic [7:0] entries [8];
+  int fetch_mark;
+
+  // eight misses a slice with the fills held, so that every entry is allocated
+  commit_descriptor(SURFACE_GRID, make_descriptor(36'h0_0700_0000, 1024, 64));
+  fill_hold_all = 1;
+  fetch_mark = fetch_log.size();
+  for (int slice = 0; slice < 8; slice++) begin
+    int set_x [$];
+    int set_y [$];
+    tiles_in_set(SURFACE_GRID, 3'(slice), 7'h00, TRACKER_ENTRIES, set_x, set_y);
+    for (int k = 0; k < TRACKER_ENTRIES; k++) begin
+      tile_x[slice][k] = set_x[k];
+      tile_y[slice][k] = set_y[k];
+      send(k % 2, tile_request(SURFACE_GRID, tile_x[slice][k], tile_y[slice][k]));
+    end
+  end
+  wait_fetches(fetch_mark, 8 * TRACKER_ENTRIES);
+  foreach (entries[slice]) entries[slice] = 0;
+  for (int i = fetch_mark; i < fetch_log.size(); i++) entries[fetch_log[i].slice][fetch_log[i].entry] = 1;
+  foreach (entries[slice])
+    if (entries[slice] != 8'hff)
+      fail($sformatf("set 0 before a core reset: slice %0d fetched on entries %b, expected all eight", slice,
+                     entries[slice]));
+  fill_hold_all = 0;
+  wait_sent();
+  wait_idle(24, 4000, "the set 0 headers before a core reset");
+
+  core_reset_assert();
+  wait_cycles(40);
+  core_reset_release();
+  wait_request_ready();
+  wait_core_settled();
+
+  // the same headers again, each a miss
+  commit_descriptor(SURFACE_GRID, make_descriptor(36'h0_0700_0000, 1024, 64));
+  fetch_mark = fetch_log.size();
+  for (int slice = 0; slice < 8; slice++)
+    for (int k = 0; k < TRACKER_ENTRIES; k++) send(k % 2, tile_request(SURFACE_GRID, tile_x[slice][k], tile_y[slice][k]));
+  wait_sent();
+  wait_idle(24, 4000, "the set 0 headers after a core reset");
+  for (int slice = 0; slice < 8; slice++)
+    for (int k = 0; k < TRACKER_ENTRIES; k++)
+      expect_fetch_count(fetch_mark, 3'(slice), index_of(SURFACE_GRID, tile_x[slice][k], tile_y[slice][k]), 1,
+                         "set 0 header after a core reset");
+  expected_hits = 0;
+  expected_misses = 8 * TRACKER_ENTRIES;
+  check_counters("set 0 headers after a core reset");
 endtask
 
 // A core reset as one access completes, with the next access already sampled behind it and
