@@ -206,6 +206,10 @@ check-cases:
 	  > $(CASES)/place_macro_illegal_db.log 2>&1
 	$(call expect_failure,place_macro_illegal,THREADS=2 MODE=func ODB_IN=$(CASES)/place_macro_illegal.odb \
 	  $(CHECK_OPENROAD) flow/slice/check_place.tcl,FAIL macro: u_cache.u_tag_high.u_macro overlaps)
+	ODB_IN=$(SLICE)/3_place.odb ODB_OUT=$(CASES)/place_macro_off_grid.odb $(CHECK_OPENROAD) tests/cases/place_macro_off_grid.tcl \
+	  > $(CASES)/place_macro_off_grid_db.log 2>&1
+	$(call expect_failure,place_macro_off_grid,THREADS=2 MODE=func ODB_IN=$(CASES)/place_macro_off_grid.odb \
+	  $(CHECK_OPENROAD) flow/slice/check_place.tcl,FAIL macro: u_cache.u_tag_low.u_macro is off the macro grid)
 	ODB_IN=$(SLICE)/3_place.odb ODB_OUT=$(CASES)/place_supply_open.odb $(CHECK_OPENROAD) tests/cases/place_supply_open.tcl \
 	  > $(CASES)/place_supply_open_db.log 2>&1
 	$(call expect_failure,place_supply_open,THREADS=2 MODE=func ODB_IN=$(CASES)/place_supply_open.odb \

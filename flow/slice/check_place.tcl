@@ -60,7 +60,8 @@ if {![check_setup -verbose]} {
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set grid [expr {round([[ord::get_db_tech] getManufacturingGrid])}]
+set grid_x [expr {round($macro_x_grid * $dbu)}]
+set grid_y [expr {round($macro_y_grid * $dbu)}]
 set macros {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -75,9 +76,9 @@ foreach inst [$block getInsts] {
   if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
     lappend failures "macro: $name lies outside the core"
   }
-  lassign [$inst getOrigin] x y
-  if {$x % $grid || $y % $grid} {
-    lappend failures "macro: $name is off the manufacturing grid"
+  lassign [$inst getLocation] x y
+  if {$x % $grid_x || $y % $grid_y} {
+    lappend failures "macro: $name is off the macro grid ($macro_x_grid x $macro_y_grid um)"
   }
   if {[$inst getOrient] ni {R0 MY}} {
     lappend failures "macro: $name is [$inst getOrient]; its pins need R0 or MY"
