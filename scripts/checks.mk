@@ -181,6 +181,8 @@ check-cases:
 	  FLAT_SDC_DIR=tests/cases/flat_tight scripts/flat_timing.sh $(CASES)/flat_violated,setup or hold violated)
 	$(call expect_failure,clock_ideal,CLOCK_CORNERS=SS scripts/clock_report.sh $(CASES)/clock_ideal $(SLICE_FINAL_ODB) \
 	  $(basename $(SLICE_FINAL_ODB)).spef tests/cases/clock_ideal.sdc,is not propagated)
+	$(call expect_failure,clock_network_slew,CLOCK_CORNERS=TT CLOCK_SLEW_LIMIT=20 scripts/clock_report.sh $(CASES)/clock_network_slew \
+	  $(SLICE_FINAL_ODB) $(basename $(SLICE_FINAL_ODB)).spef $(SLICE_FUNC_SDC),clock network pins of saury_slice over 20)
 	$(call expect_failure,clock_placed,scripts/clock_report.sh $(CASES)/clock_placed $(SLICE)/3_place.odb \
 	  $(SLICE)/3_place.spef $(SLICE_FUNC_SDC),missing)
 	$(call expect_failure,scan_fork,python3 scripts/scan_shift.py saury_slice $(CASES) tests/cases/scan_fork.v,scan paths leave)

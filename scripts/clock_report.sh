@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Clock insertion and skew of one routed level at SS and TT
+# Clock insertion and skew of one routed level at SS and TT, and the transitions and power of its
+# clock network
 # usage: scripts/clock_report.sh OUT_DIR DATABASE SPEF SDC [BLOCK_LIB]
 # In SPEF and BLOCK_LIB, {corner} stands for the corner (SS or TT) and {vt} for it in lower case.
 # BLOCK_LIB is the Liberty view of a hardened block inside the level (the slice in saury_top).
@@ -41,6 +42,7 @@ mkdir -p "$out"
 name=$(basename "$(dirname "$database")")
 
 rows=()
+networks=()
 for corner in $corners; do
   libs=$out/${name}_$corner.libs
   sed "s|^|$platform/|" "$platform/lists/lib_${corner,,}.txt" > "$libs"
@@ -49,6 +51,7 @@ for corner in $corners; do
   log=$out/${name}_$corner.log
   status=0
   ODB_IN=$database SPEF=$(corner_path "$spef" $corner) LIBS=$libs SDC=$sdc CORNER=$corner \
+    POWER_REPORT=$out/${name}_$corner.power \
     timeout $limit openroad -no_init -no_splash -exit -threads 1 scripts/clock_report.tcl > "$log" 2>&1 || status=$?
   [[ $status -ne 124 ]] || fail "openroad took over $limit s at $corner, see $log"
 
@@ -57,6 +60,7 @@ for corner in $corners; do
   while IFS= read -r line; do
     case $line in
       "clock_report: result "*) rows+=("${line#clock_report: result }") ;;
+      "clock_report: network "*) networks+=("${line#clock_report: network }") ;;
       "clock_report: done") ;;
       "clock_report: FAIL"*) fail "${line#clock_report: FAIL, }" ;;
       *"STA-1212"*"timing group from output port.") ;;
@@ -73,4 +77,18 @@ done
   for row in "${rows[@]}"; do
     printf '%-12s %-6s %-6s %9s %9s %9s %8s %6s\n' $row
   done
+  echo
+  echo "transitions at every pin of the clock network (ps), and the network's power (mW)"
+  printf '%-12s %-6s %6s %7s %-44s %5s %6s %7s\n' level corner pins worst at over limit power
+  for row in "${networks[@]}"; do
+    printf '%-12s %-6s %6s %7s %-44s %5s %6s %7s\n' $row
+  done
 } | tee "$out/$name.txt"
+
+# Every pin of the clock network is held to the registers' clock-pin limit at TT.
+for row in "${networks[@]}"; do
+  read -r level corner pins worst at over limit power <<< "$row"
+  if [[ $corner == TT && $over -gt 0 ]]; then
+    fail "$over clock network pins of $level over $limit ps at TT, the worst $worst ps at $at"
+  fi
+done

@@ -1,5 +1,6 @@
-# Clock insertion and skew at the registers of one level, from a routed database and its SPEF
-foreach name {ODB_IN SPEF LIBS SDC CORNER} {
+# Clock insertion and skew at the registers of one level, the transitions of its clock network and
+# the network's power, from a routed database and its SPEF
+foreach name {ODB_IN SPEF LIBS SDC CORNER POWER_REPORT} {
   if {![info exists ::env($name)]} {
     puts "clock_report: FAIL, $name is not set"
     exit 1
@@ -66,4 +67,50 @@ foreach clock [all_clocks] {
   puts [format "clock_report: result %s %s %s %d %.1f %.1f %.1f %.1f" $block $corner $name $count \
     $early_min $late_max $mean [expr {$middle_max - $middle_min}]]
 }
+# Every pin of the clock network: tree buffers, clock gates, hardened blocks and registers
+set network {}
+foreach pin [all_registers -clock_pins] {
+  dict set network [get_full_name $pin] $pin
+}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      dict set network [get_full_name $pin] $pin
+    }
+  }
+}
+set limit [expr {[info exists ::env(CLOCK_SLEW_LIMIT)] ? $::env(CLOCK_SLEW_LIMIT) : 60}]
+set worst 0
+set worst_pin ""
+set over 0
+dict for {name pin} $network {
+  set slew [get_property $pin slew_max]
+  if {$slew > $worst} {
+    set worst $slew
+    set worst_pin $name
+  }
+  if {$slew > $limit} {
+    incr over
+  }
+}
+if {[dict size $network] == 0} {
+  puts "clock_report: FAIL, no clock network pin in $block"
+  exit 1
+}
+
+# Power of the clock network, with the clocks' own activity
+report_power > $::env(POWER_REPORT)
+set handle [open $::env(POWER_REPORT)]
+set power_text [read $handle]
+close $handle
+if {![regexp -line {^Clock\s+\S+\s+\S+\s+\S+\s+(\S+)} $power_text -> clock_power]} {
+  puts "clock_report: FAIL, no clock power in the power report of $block"
+  exit 1
+}
+puts [format "clock_report: network %s %s %d %.1f %s %d %.1f %.3f" $block $corner [dict size $network] \
+  $worst $worst_pin $over $limit [expr {1e3 * $clock_power}]]
 puts "clock_report: done"
