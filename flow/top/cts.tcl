@@ -6,6 +6,7 @@ set_thread_count $::env(THREADS)
 read_db $::env(ODB_IN)
 read_corners {ss ff}
 read_sdc $::env(SDC)
+read_sdc $::env(LIMITS_SDC)
 set_top_rc
 set_platform_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
@@ -250,6 +251,7 @@ proc add_delay {loads location} {
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+read_sdc $::env(LIMITS_SDC)
 estimate_parasitics -placement
 set insertion [view_insertion]
 puts [format "cts: slice insertion delay from the view %.1f ps" [expr {$insertion * 1e12}]]

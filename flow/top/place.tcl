@@ -8,6 +8,7 @@ read_db $::env(ODB_IN)
 read_platform {ss}
 read_liberty $::env(SLICE_LIB)
 read_sdc $::env(SDC)
+read_sdc $::env(LIMITS_SDC)
 set_platform_rc
 set_layer_rc -layer M6 -resistance 1.18619E-02 -capacitance 1.76146E-01
 set_layer_rc -layer M7 -resistance 1.25311E-02 -capacitance 1.47030E-01

@@ -15,6 +15,7 @@ read_liberty $::env(SLICE_LIB_FF)
 set_top_rc
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+read_sdc $::env(LIMITS_SDC)
 estimate_parasitics -placement
 set_platform_dont_use
 puts [format "shift hold at FF before repair: WNS %.1f ps" [expr {1e12 * [sta::worst_slack_cmd min]}]]
