@@ -674,6 +674,78 @@ delay in its timing view) on the mean of the top's registers. Flat timing
 across both levels is the final judge. ``hclk`` has its own small tree in
 the north strip, built the same way.
 
+Wire RC on the global routes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before detailed routing the top is timed on OpenROAD's estimate from the
+global routes, which gives every wire of a layer one resistance and one
+capacitance per micron. On the routed top of the electrical rebuild (record
+"Top: slew at the slices' pins, ECO drift and the threshold swap") we
+compared that estimate, made on the repaired global routes, with the
+extraction of the same netlist after detailed routing, net by net and on
+the 20 worst endpoints (``make top-rc-correlation`` on a routed top).
+
+Summed over all signal nets the platform's values were close (capacitance
+1.7% high, resistance 14% high), but the detailed router shortens M2 and
+M3 (routed length 0.72 and 0.82 of the global route) and nearly doubles the
+vias (1.83 times). The clock nets differ more. The tree's upper nets run in
+the channels, where few wires lie beside them, and an M4 trunk of the
+register tree extracted at 0.085 fF/um against the 0.189 that the estimate
+used. The estimate therefore put the top's register branches 45 to 55 ps
+late, while the slice branch, which runs over the slices among dense M6
+wires, came out nearly right. That is the hold gap at FF, and half of the
+setup gap at SS.
+
+We fitted each layer's values by least squares, extracted net totals
+against the estimator's own per-layer share of each net (the estimate made
+once for each layer alone at 1 fF/um and 1 kohm/um, and once for the vias
+alone), separately for three classes: signal nets, tree nets (clock nets
+that drive only other tree cells) and leaf nets (clock nets that reach a
+register, a clock gate or a slice).
+
+=====  ===================  ====================  ===================  ==================
+layer  signal C (fF/um)     signal R (ohm/um)     tree C (fF/um)       leaf C (fF/um)
+=====  ===================  ====================  ===================  ==================
+M2     0.1845 to 0.1726     46.2 to 35.2                               0.1292
+M3     0.1540 to 0.1324     36.3 to 29.0                               0.1755
+M4     0.1894 to 0.2110     20.3 to 22.4          0.1462               0.2014
+M5     0.1716 to 0.1411     19.3 to 17.5          0.0888
+M6     0.1761 to 0.2122     11.9 to 11.6
+M7     0.1470 to 0.1435     12.5 to 12.0
+=====  ===================  ====================  ===================  ==================
+
+Vias take 18 ohm a cut. The clock classes take their own resistance where
+they have their own capacitance (tree M4 19.0 and M5 19.2, leaf M2 37.8, M3
+30.4 and M4 18.4 ohm/um) and the signal values elsewhere, because they
+hardly use those layers. The estimator holds one set of values, so each
+class is estimated on its own and the three SPEF files are joined and read
+back (``estimate_global_routes``). The same comparison on the same top then
+reads:
+
+================================  =========================  =========================
+figure                            platform values            fitted, by class
+================================  =========================  =========================
+setup WNS at SS, estimate         +4.8 ps                    +9.0 ps
+setup WNS at SS, extraction       -52.1 ps                   -52.1 ps
+worst 20 setup endpoints shared   2                          5
+hold WNS at FF, estimate          -0.2 ps                    -28.5 ps
+hold WNS at FF, extraction        -35.9 ps                   -35.9 ps
+worst 20 hold endpoints shared    0                          17
+hold, mean change on the 20       -42.0 ps                   -1.6 ps
+setup, mean change on the 20      -79.9 ps                   -70.2 ps
+================================  =========================  =========================
+
+Hold now lands within 10 ps. Setup does not. The worst setup paths run
+from the slices' AR outputs through the AR merge, over long nets in the
+crowded south strip. There the estimate is short by 20 to 30 ps a net: an
+M2 and M3 net of 109 um extracts at 22.6 fF where the estimate gives 15.9,
+because its neighbours are dense, and on a 51-pin net the routed tree
+reaches one sink by a longer branch than the global route did. No value a
+layer can hold fixes either. The global route repair therefore keeps 15 ps
+of hold margin (the remaining gap and the extraction's few picoseconds) and
+20 ps of setup margin, and the ECO takes the setup that the crowded nets
+lose.
+
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -30,11 +30,11 @@ $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.hash
 
 # scan, placement and repair
 $(TOP)/3_place.hash: $(TOP)/2_floorplan.odb FORCE
-	@$(STAMP) $@ $(TOP)/2_floorplan.odb $(TOP_SLICE_LIB) $(TOP_FUNC_SDC) \
+	@$(STAMP) $@ $(TOP)/2_floorplan.odb $(TOP_SLICE_LIB) $(TOP_FUNC_SDC) $(TOP_LIMITS_SDC) \
 	  flow/top/place.tcl flow/top/scan.tcl flow/top/strips.tcl flow/common/scan_swap.tcl $(TOP_COMMON)
 
 $(TOP)/3_place.odb: $(TOP)/3_place.hash
-	ODB_IN=$(TOP)/2_floorplan.odb SLICE_LIB=$(TOP_SLICE_LIB) SDC=$(TOP_FUNC_SDC) ODB_OUT=$@ \
+	ODB_IN=$(TOP)/2_floorplan.odb SLICE_LIB=$(TOP_SLICE_LIB) SDC=$(TOP_FUNC_SDC) LIMITS_SDC=$(TOP_LIMITS_SDC) ODB_OUT=$@ \
 	$(OPENROAD) -log $(TOP)/logs/3_place.log flow/top/place.tcl
 
 # placed timing at SS
@@ -60,26 +60,26 @@ TOP_SHIFT_SDC := constraints/saury_top_shift.sdc
 TOP_LIMITS_SDC := constraints/saury_top_limits.sdc
 TOP_SLICE_VIEWS := $(SLICE)/views/saury_slice_ss.lib $(SLICE)/views/saury_slice_tt.lib $(SLICE)/views/saury_slice_ff.lib
 TOP_SLICE_GDS ?= $(SLICE_FINAL).gds
-TOP_BACK := flow/top/settings.tcl $(TOP_COMMON)
+TOP_BACK := flow/top/settings.tcl flow/top/net_names.tcl flow/top/spef_classes.py $(TOP_COMMON)
 TOP_ENV = THREADS=$(TOP_THREADS) LIMITS_SDC=$(TOP_LIMITS_SDC) SLICE_LIB_SS=$(SLICE)/views/saury_slice_ss.lib \
   SLICE_LIB_TT=$(SLICE)/views/saury_slice_tt.lib SLICE_LIB_FF=$(SLICE)/views/saury_slice_ff.lib
 
 $(TOP)/4_cts.hash: $(TOP)/3_place.odb FORCE
-	@$(STAMP) $@ $(TOP)/3_place.odb $(TOP_SLICE_VIEWS) $(TOP_FUNC_SDC) flow/top/cts.tcl $(TOP_BACK)
+	@$(STAMP) $@ $(TOP)/3_place.odb $(TOP_SLICE_VIEWS) $(TOP_FUNC_SDC) $(TOP_LIMITS_SDC) flow/top/cts.tcl $(TOP_BACK)
 
 $(TOP)/4_cts.odb: $(TOP)/4_cts.hash
 	$(TOP_ENV) ODB_IN=$(TOP)/3_place.odb SDC=$(TOP_FUNC_SDC) ODB_OUT=$@ \
 	$(TOP_OPENROAD) -log $(TOP)/logs/4_cts.log flow/top/cts.tcl
 
 $(TOP)/4_1_shift.hash: $(TOP)/4_cts.odb FORCE
-	@$(STAMP) $@ $(TOP)/4_cts.odb $(SLICE)/views/saury_slice_ff.lib $(TOP_SHIFT_SDC) flow/top/shift_hold.tcl $(TOP_BACK)
+	@$(STAMP) $@ $(TOP)/4_cts.odb $(SLICE)/views/saury_slice_ff.lib $(TOP_SHIFT_SDC) $(TOP_LIMITS_SDC) flow/top/shift_hold.tcl $(TOP_BACK)
 
 $(TOP)/4_1_shift.odb: $(TOP)/4_1_shift.hash
 	$(TOP_ENV) ODB_IN=$(TOP)/4_cts.odb SDC=$(TOP_SHIFT_SDC) ODB_OUT=$@ \
 	$(TOP_OPENROAD) -log $(TOP)/logs/4_1_shift.log flow/top/shift_hold.tcl
 
 $(TOP)/5_1_grt.hash: $(TOP)/4_1_shift.odb FORCE
-	@$(STAMP) $@ $(TOP)/4_1_shift.odb $(TOP_SLICE_VIEWS) $(TOP_FUNC_SDC) flow/top/grt.tcl flow/top/clock_slew.tcl $(TOP_BACK)
+	@$(STAMP) $@ $(TOP)/4_1_shift.odb $(TOP_SLICE_VIEWS) $(TOP_FUNC_SDC) $(TOP_LIMITS_SDC) flow/top/grt.tcl flow/top/clock_slew.tcl $(TOP_BACK)
 
 $(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.hash
 	$(TOP_ENV) ODB_IN=$(TOP)/4_1_shift.odb SDC=$(TOP_FUNC_SDC) ODB_OUT=$@ REPORTS=$(TOP)/reports \
@@ -147,18 +147,20 @@ TOP_ECO_SPEF_FILES := $(if $(TOP_ECO_SPEF),$(TOP_ECO_SPEF)/ss.spef $(TOP_ECO_SPE
 # (SS and FF), $(4) further inputs of its stamp, $(5) its steps, $(6) its SDC
 define eco_round
 $$(TOP)/$(1).hash: $(2).odb FORCE
-	@$$(STAMP) $$@ $(2).odb $$(TOP_SLICE_VIEWS) $(6) $$(TOP_LIMITS_SDC) flow/top/eco.tcl flow/top/clock_slew.tcl flow/top/net_names.tcl flow/top/outputs.tcl $$(TOP_BACK) $(4) -- ECO_STEPS=$(5)
+	@$$(STAMP) $$@ $(2).odb $$(TOP_SLICE_VIEWS) $(6) $$(TOP_LIMITS_SDC) flow/top/eco.tcl flow/top/eco_repair.tcl flow/top/clock_slew.tcl flow/top/net_names.tcl flow/top/outputs.tcl $$(TOP_BACK) $(4) -- ECO_STEPS=$(5)
 
 # A round that stops the router on DRT-1231 exits with status 3 and names the pins in its .stuck
-# file; its second attempt routes every signal net again, the clock nets too.
+# file; the next attempt routes their nets again too, and the last one every signal net.
+ECO_FULL_AFTER := 3
 $$(TOP)/$(1).odb: $$(TOP)/$(1).hash
-	rm -f $$(TOP)/$(1).stuck $$(TOP)/logs/$(1)_2.log
-	for attempt in 1 2; do \
-	  log=$$(TOP)/logs/$(1).log; [ $$$$attempt -eq 1 ] || log=$$(TOP)/logs/$(1)_2.log; \
+	rm -f $$(TOP)/$(1).stuck $$(TOP)/logs/$(1)_[0-9].log
+	for attempt in $$$$(seq 1 $$$$(( $$(ECO_FULL_AFTER) + 1 ))); do \
+	  log=$$(TOP)/logs/$(1).log; [ $$$$attempt -eq 1 ] || log=$$(TOP)/logs/$(1)_$$$$attempt.log; \
 	  $$(TOP_ENV) ODB_IN=$(2).odb SDC=$(6) ECO_STEPS="$(5)" ODB_OUT=$$@ STUCK_FILE=$$(TOP)/$(1).stuck \
+	  ECO_ATTEMPT=$$$$attempt ECO_FULL_AFTER=$$(ECO_FULL_AFTER) \
 	  NETLIST_OUT=$$(TOP)/$(1).v DEF_OUT=$$(TOP)/$(1).def SPEF_OUT=$$(TOP)/$(1).spef \
 	  $(3) $$(TOP_OPENROAD) -log $$$$log flow/top/eco.tcl && break; \
-	  status=$$$$?; [ $$$$status -eq 3 ] && [ $$$$attempt -lt 2 ] || exit $$$$status; \
+	  status=$$$$?; [ $$$$status -eq 3 ] && [ $$$$attempt -le $$(ECO_FULL_AFTER) ] || exit $$$$status; \
 	done
 
 $$(TOP)/$(1).v $$(TOP)/$(1).def $$(TOP)/$(1).spef: $$(TOP)/$(1).odb ;
@@ -210,3 +212,28 @@ top-eco: $(TOP_FINAL).odb $(TOP_FINAL).gds
 .PHONY: ir-sources
 ir-sources: $(TOP_FINAL).odb
 	ODB_IN=$< OUT=signoff/saury_top.sources.toml $(OPENROAD) -log $(TOP)/logs/ir_sources.log scripts/ir_sources.tcl
+
+# Global route estimate against the final extraction of the same top, with each layer's share of
+# the estimate for the fit (plan, "Wire RC on the global routes")
+RC_OUT ?= $(TOP)/rc_correlation
+RC_OPENROAD = $(TOP_ENV) openroad -no_init -exit -threads $(TOP_THREADS) scripts/rc_correlation.tcl
+
+.PHONY: top-rc-correlation
+top-rc-correlation:
+	rm -rf $(RC_OUT)
+	mkdir -p $(RC_OUT)
+	OUT=$(RC_OUT) TAG=ext ODB_IN=$(TOP)/6_final.odb SPEF=$(TOP)/6_final.spef SDC=$(TOP_FUNC_SDC) \
+	  $(RC_OPENROAD) > $(RC_OUT)/ext.log 2>&1
+	python3 scripts/rc_correlation.py --endpoints $(RC_OUT) ext
+	OUT=$(RC_OUT) TAG=est OTHER=$(RC_OUT)/ext PROBE=1 ODB_IN=$(TOP)/5_2_repair.odb SDC=$(TOP_FUNC_SDC) \
+	  $(RC_OPENROAD) > $(RC_OUT)/est.log 2>&1
+	python3 scripts/rc_correlation.py $(RC_OUT) $(TOP)/6_final.def flow/common/platform.tcl flow/top/settings.tcl \
+	  | tee $(RC_OUT)/table.txt
+
+# Cells and cell area after each stage, by where they came from
+TOP_STAGES := 2_floorplan 3_place 4_cts 4_1_shift 5_1_grt 5_2_repair 6_final 7_eco 7_1_vt
+
+.PHONY: top-cells-by-stage
+top-cells-by-stage:
+	openroad -python -no_splash -exit scripts/stage_cells.py $(TOP)/reports/cells_by_stage.txt \
+	  $(foreach stage,$(TOP_STAGES),$(TOP)/$(stage).odb)

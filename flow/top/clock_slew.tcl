@@ -1,4 +1,4 @@
-# saury_top clock driver sizing, sourced by the global route repair and the ECO
+# saury_top clock driver sizing, sourced by the global route stage and the ECO
 # Every cell that drives a clock pin (a register's, a leaf's or a tree buffer's) at over a slew
 # limit at SS gets the next larger size of its kind, until none is over. This shortens the late
 # branches and leaves the early ones as they are. Routed, some of the tree stage's delay buffers
@@ -33,30 +33,40 @@ proc slow_clock_drivers {pins limit} {
   return $drivers
 }
 
-proc repair_clock_slew {limit} {
+# With REFRESH, a script that legalizes, routes and estimates again, each round reads the wires
+# of the last one; without it, as in the ECO on the extracted routes, the parasitics stay as read.
+# Drivers at the largest size are left as they are. Splitting them on the global routes, with a
+# second driver at the middle of the farther half of the loads, moved the branches apart: in one
+# trial 36 splits took the top from -36.5 to -90.9 ps of setup at SS and from -48.0 to -151.5 ps
+# of hold at FF, with no branch balance after it.
+proc repair_clock_slew {limit {refresh ""}} {
   set db [ord::get_db]
-  set pins [clock_pins]
   set resized 0
   set kept {}
   for {set round 0} {$round < 6} {incr round} {
+    set pins [clock_pins]
     set drivers [slow_clock_drivers $pins $limit]
     set changed 0
     dict for {name inst} $drivers {
       set master [[$inst getMaster] getName]
       set sizes [expr {[string match ICG* $master] ? $::gate_sizes : $::buffer_sizes}]
       set size [lsearch -exact $sizes $master]
-      if {$size < 0 || $size + 1 >= [llength $sizes]} {
+      if {$size >= 0 && $size + 1 < [llength $sizes]} {
+        $inst swapMaster [$db findMaster [lindex $sizes [expr {$size + 1}]]]
+        incr resized
+        incr changed
+      } else {
         dict set kept $name $master
-        continue
       }
-      $inst swapMaster [$db findMaster [lindex $sizes [expr {$size + 1}]]]
-      incr resized
-      incr changed
     }
     if {$changed == 0} break
+    if {$refresh ne ""} {
+      uplevel #0 $refresh
+    }
   }
   dict for {name master} $kept {
     puts "clock slew: driver $name ($master) left as it is"
   }
-  puts "clock slew: $resized clock drivers resized, [dict size [slow_clock_drivers $pins $limit]] still over $limit ps at SS"
+  puts "clock slew: $resized clock drivers resized,\
+    [dict size [slow_clock_drivers [clock_pins] $limit]] still over $limit ps at SS"
 }

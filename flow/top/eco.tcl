@@ -1,9 +1,14 @@
 # saury_top timing ECO on the routed and filled database
 source flow/common/platform.tcl
 source flow/top/settings.tcl
+source flow/top/clock_slew.tcl
 set_thread_count $::env(THREADS)
 
-read_db $::env(ODB_IN)
+# A later attempt starts from the first one's database as it was before detailed routing.
+set unrouted [file rootname $::env(ODB_OUT)]_unrouted.odb
+set attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 1}]
+set resume [expr {$attempt > 1}]
+read_db [expr {$resume ? $unrouted : $::env(ODB_IN)}]
 read_corners {ss ff}
 set_top_rc
 set_platform_dont_use
@@ -13,208 +18,60 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# A round does some of three steps: clock (clock driver sizes and the slice balance), repair
-# (slew, setup and hold in the functional mode) and reset (hold of the reset ports into their
-# synchronizers, as the shift mode times it). Resized clock drivers move their branches by up to
-# 25 ps once routed, which a repair in the same round cannot see; the global route stage sizes
-# them before routing (flow/top/grt.tcl), so that this round finds few and can run all three steps.
-set steps $::env(ECO_STEPS)
-foreach item $steps {
-  if {$item ni {clock repair reset}} { error "eco: unknown step $item" }
-}
-puts "eco: steps $steps"
-
-# Parasitics
-# Sign-off's SPEF of each corner, or the one that the final stage extracted. Extracting here would
-# drop the router's patches, and the router would then find hundreds of thousands of markers.
-read_spef -corner ss $::env(SPEF_SS)
-read_spef -corner ff $::env(SPEF_FF)
-# The constraints come after the parasitics, as in sign-off: the ports' budgets follow the register
-# clock pin nearest the mean arrival, and chosen without the wires that pin can be a few ps off.
-read_sdc $::env(SDC)
-read_sdc $::env(LIMITS_SDC)
-corner_summary "eco, routed"
-
-# Cells as routed
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-
-remove_fillers
-global_route -start_incremental
-
-# Clock slew
-# The global route stage sized the clock drivers on estimated wires (flow/top/clock_slew.tcl);
-# this catches those that the routed wires put over the limit.
-source flow/top/clock_slew.tcl
-if {"clock" in $steps} {
-  repair_clock_slew 70
-}
-
-# Slice clock balance
-# The tree stage balances the slices against the top's registers on estimated wires. Delay buffers
-# go ahead of the slice tree's root, beside the clk port, while the slices' registers (clock pin plus
-# the view's insertion delay) come before the mean of the top's registers. In the first routed top
-# the slices came out 20 to 90 ps after that mean, once the clock nets' parasitics were read (a
-# SPEF node named like a cell is read as its pin, which lost those nets' wires).
-proc view_insertion {} {
-  set handle [open $::env(SLICE_LIB_SS)]
-  set text [read $handle]
-  close $handle
-  foreach bound {min max} {
-    set pattern [string map [list BOUND $bound] \
-      {pin\("clk"\)\s*\{.*?BOUND_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)}]
-    if {![regexp $pattern $text -> value]} { error "eco: no ${bound}_clock_tree_path in $::env(SLICE_LIB_SS)" }
-    set $bound $value
-  }
-  return [expr {($min + $max) / 2 * 1e-12}]
-}
-
-proc slice_offset {} {
-  sta::worst_slack_cmd max
-  set arrivals {}
-  foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name==saury_slice"] -filter "name==clk"] {
-    lappend arrivals [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] clk ss]
-  }
-  lassign [::clock_arrival::measure clk] name pins means
-  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + $::insertion - [dict get $means ss]}]
-}
-
-if {"clock" in $steps} {
-  set insertion [view_insertion]
-  set slice_root [$block findInst clock_slices_root]
-  if {$slice_root eq "NULL"} { error "eco: no clock_slices_root" }
-  lassign [[$slice_root findITerm A] getAvgXY] found root_x root_y
-  set step 15e-12
-  set added 0
-  set offset [slice_offset]
-  while {$offset < -max(8e-12, $step / 2) && $added < 24} {
-    puts [format "eco: slice registers %.1f ps after the top's registers" [expr {$offset * 1e12}]]
-    set count [expr {max(1, min(24 - $added, int(-$offset / $step)))}]
-    for {set index 0} {$index < $count} {incr index} {
-      set input [$slice_root findITerm A]
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -net [[$input getNet] getName] \
-        -load_pins [list [sta::find_pin clock_slices_root/A]] \
-        -location [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]] \
-        -buffer_name eco_slice_delay_[incr added] -net_name eco_slice_delay_$added
+# Only the nets of new, resized or moved cells are routed again; every other wire stays. The router
+# can stop on DRT-1231 (a pin without an access point) at a pin of a net that kept its wire, in
+# dense logic. Such a stop writes the pins to STUCK_FILE and exits with status 3, and make starts
+# the round again: the next attempt routes the stuck pins' nets again as well. Routed again in the
+# same session, the router keeps the first attempt's partial routes as done (953 to 1,452 markers
+# in one build). After ECO_FULL_AFTER attempts, every signal net is routed again, and the log says
+# so in capitals.
+if {$resume} {
+  read_sdc $::env(SDC)
+  read_sdc $::env(LIMITS_SDC)
+  set touched {}
+} else {
+  source flow/top/eco_repair.tcl
+  puts "eco: [dict size $touched] nets of new, resized or moved cells routed again"
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
-    set previous $offset
-    set offset [slice_offset]
-    set step [expr {max(5e-12, abs($offset - $previous) / $count)}]
   }
-  puts [format "eco: slice registers %.1f ps after the top's registers, %d delay buffers" [expr {$offset * 1e12}] $added]
-  corner_summary "eco, slices balanced"
+  global_route -end_incremental -allow_congestion
+  write_db $unrouted
 }
-
-# Repair
-# Parasitics of nets that the repair splits or adds are not known until the routes are extracted
-# again, so the margins here are those of the placement stages. In the functional mode, as sign-off
-# times it: scan enable and test mode held at 0, which keeps D and SI checks and leaves the scan
-# enable tree out. The request queues' write-enable trees in the north strip reach 0.57 ns of slew
-# at SS (320 ps allowed) in the first routed top, so electrical repair comes first.
-# Hold gets 4 ps more than the stages before: flat timing read the slices' AR outputs into the AR
-# merges 5.7 ps worse at FF than the views did, since the slices' own early derate on their output
-# paths is a few picoseconds short of the top's 0.905.
-set eco_hold_margin [expr {$hold_margin + 4}]
-if {"repair" in $steps} {
-  repair_design -slew_margin 20 -cap_margin 10
-  corner_summary "eco, slew repaired"
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-  repair_timing -hold -hold_margin $eco_hold_margin
-  set_platform_dont_use
-  corner_summary "eco, repaired"
-}
-
-# Reset removal
-# In shift mode, test mode passes rst_n and hresetn straight to the reset pins, and their removal
-# at the synchronizers and at cfg_hreadyout is timed against the ports' budgets (0 ps after the
-# clock's mean arrival). The functional SDC leaves these paths without hold check, so the repair
-# puts that check back with the shift mode's input delays, and takes it off again for the reports.
-# No other pin is reached from these ports while test mode is 0.
-if {"reset" in $steps} {
-  source /opt/signoff/sdc.tcl
-  set reset_ports [get_ports {rst_n hresetn}]
-  unset_path_exceptions -hold -from $reset_ports
-  set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
-  set_input_delay {*}[at_mean_arrival hclk] -min 0 [get_ports hresetn]
-  report_checks -path_delay min -from $reset_ports -scenes ff -format end -group_path_count 8 -digits 1
-  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-  repair_timing -hold -hold_margin $hold_margin
-  set_platform_dont_use
-  report_checks -path_delay min -from $reset_ports -scenes ff -format end -group_path_count 8 -digits 1
-  set_false_path -hold -from $reset_ports
-  corner_summary "eco, reset removal repaired"
-}
-
-# Legalize new and resized cells only
-# Cells left as they were are locked, so that only the repair's own cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# Rewire the nets of every cell that is new, resized or moved
 set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
+set stuck_nets 0
+set reroute_all [expr {$attempt > $::env(ECO_FULL_AFTER)}]
+if {[file exists $::env(STUCK_FILE)] && !$reroute_all} {
+  set handle [open $::env(STUCK_FILE)]
+  foreach name [split [string trim [read $handle]] "\n"] {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco: stuck pin $name is not in the database"
+    }
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+    if {![dict exists $touched [$net getName]]} {
       dict set touched [$net getName] $net
+      incr stuck_nets
     }
   }
-}
-# Every signal wire is destroyed and routed again from the global routes, apart from the clock
-# nets that the round leaves as they were. Rewiring only the changed nets stopped the router on
-# DRT-1231 (a pin without an access point) in five attempts out of five over two builds, each time
-# at a pin of a net that the repair had not touched, in dense logic with no changed cell within
-# 1.5 um; a retry in the same session kept 953 to 1,452 markers. Routing every signal net again in
-# a fresh session routed clean (58 minutes on 12 threads), but with the clock nets among them the
-# release build's clock arrivals moved after the repair had timed them: a gate's output net routed
-# anew took 5.5 ps longer, and the hold slack of its 19 registers fell by 8 ps at FF. The clock
-# nets keep their routes unless a cell on them is new, resized or moved.
-set rewired [dict size $touched]
-set kept_clock 0
-set reroute_all [expr {[file exists $::env(STUCK_FILE)] && [file size $::env(STUCK_FILE)] > 0}]
-if {$reroute_all} {
-  set handle [open $::env(STUCK_FILE)]
-  puts "eco: the last attempt stopped at [string trim [read $handle]], every signal net rewired"
   close $handle
 }
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  if {[$net getSigType] eq "CLOCK" && !$reroute_all && ![dict exists $touched [$net getName]]} {
-    incr kept_clock
-    continue
+if {$reroute_all} {
+  puts "eco: ATTEMPT $attempt, EVERY SIGNAL NET IS ROUTED AGAIN"
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched [$net getName] $net
   }
-  dict set touched [$net getName] $net
 }
-puts "eco: $rewired nets changed, [dict size $touched] signal nets rewired, $kept_clock clock nets kept"
+puts "eco: attempt $attempt, [dict size $touched] more nets routed again ($stuck_nets of stuck pins)"
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental -allow_congestion
 
-# The router can stop on DRT-1231 at a pin next to a kept route. Run again in the same session, it
-# keeps the first attempt's partial routes as done. The pins go to STUCK_FILE instead, and the stage
-# exits with status 3, so that make starts the round again and its second attempt routes every
-# signal net, the clock nets too.
 proc stuck_in {text} {
   return [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text]
 }

@@ -7,6 +7,7 @@ read_db $::env(ODB_IN)
 read_corners {ss ff}
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+read_sdc $::env(LIMITS_SDC)
 set_top_rc
 set_platform_dont_use
 set reports $::env(REPORTS)
@@ -19,7 +20,8 @@ set_global_routing_layer_adjustment M2 0.35
 set_global_routing_layer_adjustment M3-$max_routing_layer 0.2
 global_route -congestion_iterations 5 -allow_congestion \
   -congestion_report_file $reports/5_1_congestion.rpt -verbose
-estimate_parasitics -global_routing
+set estimates [file rootname $::env(ODB_OUT)]_parasitics
+estimate_global_routes $estimates
 corner_summary "global route"
 
 report_checks -path_delay max -scenes ss -group_path_count 5 -endpoint_path_count 1 -format end
@@ -27,19 +29,18 @@ report_checks -path_delay max -scenes ss -digits 1 -fields {cap slew fanout}
 report_checks -path_delay min -scenes ff -group_path_count 5 -endpoint_path_count 1 -format end
 
 # Clock drivers
-# Routed, the tree's drivers came out slower than these estimates: the last top built to 6_final
-# had 61 clock pins over the 60 ps limit at TT (64.5 ps), and the ECO that resized 99 drivers
-# after routing moved branches by up to 25 ps and cost a second full detailed route. They are
-# sized here, on the global routes, so that the router and the repairs see the tree as it will
-# be. The limit is the clock-pin slew limit at TT, taken at SS, which leaves the difference between
-# the corners (about a fifth) for the routed wires. Sized inside the repair stage's incremental
-# routing, the swaps stopped its repair_design on EST-0104 (inconsistent parasitics state), so they
-# are made here, legalized and routed again. Routed again in the repair stage's session instead,
-# its incremental routing refused to start (GRT-0232).
+# Routed, the tree's drivers came out slower than the placement's estimates, and an ECO that resized
+# them after routing moved branches by up to 25 ps and cost a second detailed route. They are sized
+# here on the global routes, each round on the wires of the last.
+# The limit is the clock-pin limit of 60 ps at TT taken at SS, which leaves the difference between
+# the corners (about a fifth) for the routed wires.
 source flow/top/clock_slew.tcl
-repair_clock_slew 60
-detailed_placement
+repair_clock_slew 60 {
+  detailed_placement
+  global_route -congestion_iterations 5 -allow_congestion \
+    -congestion_report_file $reports/5_1_congestion_sized.rpt -verbose
+  estimate_global_routes $estimates
+}
+corner_summary "global route, clock drivers sized"
 check_placement -verbose
-global_route -congestion_iterations 5 -allow_congestion \
-  -congestion_report_file $reports/5_1_congestion_sized.rpt -verbose
 write_db $::env(ODB_OUT)

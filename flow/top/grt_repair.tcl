@@ -16,7 +16,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
 set_global_routing_layer_adjustment M2 0.35
 set_global_routing_layer_adjustment M3-$max_routing_layer 0.2
 set reports $::env(REPORTS)
-estimate_parasitics -global_routing
+set estimates [file rootname $::env(ODB_OUT)]_parasitics
+estimate_global_routes $estimates
 corner_summary "global route"
 
 # Repair
@@ -32,17 +33,21 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 30 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
-repair_timing -setup -setup_margin 5 -repair_tns 30 -skip_buffer_removal
+# Margins from the estimate's gap to the final extraction, which the class estimate leaves at
+# about 45 ps of setup on the worst paths at SS and 20 ps of hold at FF (plan, "Wire RC on the
+# global routes"). Hold is repaired here in full, so that the routed top's ECO has few buffers to
+# add and route.
+repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 30 -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $grt_hold_margin
 set_platform_dont_use
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $reports/5_2_congestion.rpt -verbose
 global_connect
-estimate_parasitics -global_routing
+estimate_global_routes $estimates
 corner_summary "global route, repaired"
 report_check_types -max_slew -max_capacitance -violators -scenes ss
 report_checks -path_delay max -scenes ss -group_path_count 5 -endpoint_path_count 1 -format end
