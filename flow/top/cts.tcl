@@ -140,7 +140,7 @@ detailed_placement
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
-  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
+  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 40 \
   -sink_clustering_levels 2 -apply_ndr none -repair_clock_nets -dont_use_dummy_load \
   -clk_nets $clock_roots
 
@@ -192,8 +192,11 @@ foreach y [dict keys $rows] {
   foreach {left right} $row {
     lassign [[$left findITerm clk] getAvgXY] found left_x
     lassign [[$right findITerm clk] getAvgXY] found right_x
+    set pair_x [microns [expr {($left_x + $right_x) / 2}]]
+    set feed [clock_buffer clock_feed_[regsub -all {\D} [$left getName] {}] BUFx12f_ASAP7_75t_SL \
+      [expr {($middle_x + $pair_x) / 2}] $hub_y $hub]
     set pair [clock_buffer clock_pair_[regsub -all {\D} [$left getName] {}] BUFx12f_ASAP7_75t_SL \
-      [expr {[microns [expr {($left_x + $right_x) / 2}]]}] $hub_y $hub]
+      $pair_x $hub_y $feed]
     foreach inst [list $left $right] {
       set pin [$inst findITerm clk]
       lassign [$pin getAvgXY] found x y
