@@ -38,28 +38,6 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 }
 corner_summary $tag
 
-# Each layer's share of the estimate, with every other layer's RC set to nothing, so that the fit
-# works on the estimator's own wire model
-if {[info exists ::env(PROBE)] && $::env(PROBE) ne "" && !([info exists ::env(SPEF)] && $::env(SPEF) ne "")} {
-  set nothing 1e-12
-  set layers {M2 M3 M4 M5 M6 M7}
-  set vias {V1 V2 V3 V4 V5 V6}
-  foreach {probe kind} [concat {*}[lmap layer $layers {list $layer c $layer r}] {V r}] {
-    set_top_rc
-    foreach layer $layers {
-      set resistance [expr {$kind eq "r" && $layer eq $probe ? 1.0 : $nothing}]
-      set capacitance [expr {$kind eq "c" && $layer eq $probe ? 1.0 : $nothing}]
-      set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
-    }
-    foreach via $vias {
-      set_layer_rc -via $via -resistance [expr {$probe eq "V" ? 1.0 : $nothing}]
-    }
-    estimate_parasitics -global_routing -spef_file $out/probe_${kind}_$probe.spef
-    file delete $out/probe_${kind}_${probe}_ff.spef
-  }
-  set_top_rc
-}
-
 # Clock nets by class, for the split between clock and data wires
 clock_net_classes $out/${tag}_clock_nets.txt
 
@@ -84,4 +62,26 @@ if {[info exists ::env(OTHER)] && $::env(OTHER) ne ""} {
     report_checks -path_delay $delay -scenes $scene -to $endpoints -group_path_count [llength $endpoints] \
       -endpoint_path_count 1 -format json > $out/${tag}_${kind}_other.json
   }
+}
+
+# Each layer's share of the estimate, with every other layer's RC set to nothing, so that the fit
+# works on the estimator's own wire model. This comes last, since it leaves the probes' parasitics.
+if {[info exists ::env(PROBE)] && $::env(PROBE) ne "" && !([info exists ::env(SPEF)] && $::env(SPEF) ne "")} {
+  set nothing 1e-12
+  set layers {M2 M3 M4 M5 M6 M7}
+  set vias {V1 V2 V3 V4 V5 V6}
+  foreach {probe kind} [concat {*}[lmap layer $layers {list $layer c $layer r}] {V r}] {
+    set_top_rc
+    foreach layer $layers {
+      set resistance [expr {$kind eq "r" && $layer eq $probe ? 1.0 : $nothing}]
+      set capacitance [expr {$kind eq "c" && $layer eq $probe ? 1.0 : $nothing}]
+      set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+    }
+    foreach via $vias {
+      set_layer_rc -via $via -resistance [expr {$probe eq "V" ? 1.0 : $nothing}]
+    }
+    estimate_parasitics -global_routing -spef_file $out/probe_${kind}_$probe.spef
+    file delete $out/probe_${kind}_${probe}_ff.spef
+  }
+  set_top_rc
 }
