@@ -735,7 +735,12 @@ hold, mean change on the 20       -42.0 ps                   -1.6 ps
 setup, mean change on the 20      -79.9 ps                   -70.2 ps
 ================================  =========================  =========================
 
-Hold now lands within 10 ps. Setup does not. The worst setup paths run
+Hold then lands within 10 ps on that top. On the tops rebuilt with the
+fitted values (record "Top: estimate against extraction, hold before
+routing, the tree's transitions and the ECO's routing") the hold gap was
+11.3 ps with the tree of release 1.0, and 33.2 ps with the smaller sink
+clusters and feed buffers, whose slice branch runs over the slices and came
+out 28 ps later than the tree class estimates it. Setup does not land. The worst setup paths run
 from the slices' AR outputs through the AR merge, over long nets in the
 crowded south strip. There the estimate is short by 20 to 30 ps a net: an
 M2 and M3 net of 109 um extracts at 22.6 fF where the estimate gives 15.9,

@@ -52,6 +52,13 @@ run  level   stage reached          WNS (ns)   TNS (ns)    hold (ns)   overflow 
 41   top     ECO routed, extracted  -0.0019    -0.0019     +0.0036 FF  0         0                      14_top_electrical.rst
 42   top     threshold swap         +0.0130    0           +0.0036 FF  0         0                      14_top_electrical.rst
 43   top     full sign-off, OPEN    +0.0130    0           +0.0036 FF  0         0      6,156 (77.1%)   14_top_electrical.rst
+44   both    bench and mutants                                                                           15_survivors.rst
+45   top     global route repaired  +0.0203    0           +0.0002 FF  0                                16_top_correlation.rst
+46   top     detailed route, final  -0.0262    -0.155      -0.0111 FF  0         0                      16_top_correlation.rst
+47   top     global route repaired  +0.0188    0           +0.0129 FF  0                                16_top_correlation.rst
+48   top     detailed route, final  -0.0841    -3.609      -0.0203 FF  0         0                      16_top_correlation.rst
+49   top     ECO routed, extracted  +0.0137    0           +0.0065 FF  0         0                      16_top_correlation.rst
+50   top     threshold swap         +0.0137    0           +0.0116 FF  0         0                      16_top_correlation.rst
 ===  ======  =====================  =========  ==========  ==========  ========  =====  ==============  ===========================
 
 Run 6 is the slice's clock tree, routing and fill on the scripts of commit
@@ -126,3 +133,12 @@ threads): the stages on the flow of commit b08bb2d, the threshold swap on
 that of commit 4e44566. Run 43 is ``signoff run signoff/saury_top.toml
 --record -j 12`` on ``7_1_vt``, whose hold column gives FF in func and
 shift alike and whose area is sign-off's cell area.
+
+Run 44 is the benches, coverage and mutants of both levels after the core
+reset case (runs/15_survivors.rst). Runs 45 to 50 are the top built again
+from placement in the working build (runs/16_top_correlation.rst, ``make
+top-eco``, 12 threads from the tree stage on, placement on 4), with the
+flow's own extraction and no sign-off run: runs 45 and 46 on the flow of
+commit 85c8929 with the tree of release 1.0, runs 47 to 50 on that of
+commit d422373 with clusters of 16 and feed buffers.
+

@@ -33,6 +33,15 @@ own-checks` on the same databases, unless the table names another run.
 The top is not signed off: its run is SIGNOFF OPEN on the IR drop alone,
 a 'tool:' row whose own check stands in and passes.
 
+The flow has changed since those runs (commits 9b4e8ff to d422373, for
+release 1.1): the global route stages use wire RC fitted against a routed
+top's extraction, repair hold before routing, and size the clock drivers on
+the estimated wires of each round; the tree has smaller sink clusters; the
+ECO routes only the nets that it changed. A top rebuilt on that flow is
+recorded in runs/16_top_correlation.rst and has not been signed off. Release
+1.1, a run of `make signoff` from a clean checkout, has not been made, so
+the table below still gives release 1.0's figures.
+
 | target | specification | result | from |
 |---|---|---|---|
 | requests taken per cycle, all hits | at least 2 | 2.000 | bench `+test=workload` |
@@ -52,7 +61,7 @@ a 'tool:' row whose own check stands in and passes.
 | MISS_ENTRIES | 8 to 24 | 8 | RTL |
 | SLVT share | at most 35% | slice 12.3%, top 3.8% | `make own-checks` |
 | coverage, lines / branches | at least 90% | slice 100 / 100%, top 99.6 / 99.7% | full runs |
-| mutants, all / control | 26 of 30, 14 of 20 | slice 28 / 19, top 28 / 16 | full runs |
+| mutants, all / control | 26 of 30, 14 of 20 | slice 29 / 19, top 28 / 17 | `signoff run --only design,bench,coverage,mutants` at both levels (runs/15_survivors.rst) |
 | references to the withdrawn fakeram_256x128 | none | none | `make check-withdrawn-all` |
 | top cells | 26,000 planned | 25,705 synthesized, 36,003 placed and routed | top full run |
 | top outline | at most 162,895 um2, 2:1 | die 570.780 x 285.390 um (162,894.9 um2), core 568.620 x 283.230 um | top full run |
@@ -91,25 +100,31 @@ Closed at this commit:
 - the top built with a clock tree from its leaves (each clock gate cloned
   per group of at most 20 registers, beside its registers), its whole
   supply grid in the floorplan stage, clock drivers sized and long nets
-  buffered on the global routes, one ECO round that routes every net
-  again but the unchanged clock nets, and a threshold swap on the ECO's
-  routes for the last slew and setup misses (`7_1_vt`); in its full run,
+  buffered on the global routes, one ECO round, and a threshold swap on
+  the ECO's routes for the last slew and setup misses (`7_1_vt`); in the
+  full run of release 1.0's top figures,
   timing (setup and hold at every corner, in both modes), clocks,
   electrical (the slices' pins included), function, equivalence,
   gate-level simulation, crossings, power, DRC, LVS, routing, grid, sdc,
   levels and the outline goals pass;
 - a slew limit of 320 ps at the slices' pins
   (`constraints/saury_top_limits.sdc`), which the slices' timing models
-  do not carry: read by the global route repair, the ECO, the threshold
-  swap, sign-off and the hand-off's SDC (the placement and tree stages do
-  not read it yet);
+  do not carry: read from placement on, by sign-off and by the hand-off's
+  SDC;
+- the global route estimate compared with the routed top's extraction
+  (`make top-rc-correlation`), and its wire RC fitted from that by net
+  class (the plan, "Wire RC on the global routes"); hold now lands within
+  11 ps of the extraction at FF, where it was 36 ps off;
+- the ECO routes only the nets of new, resized or moved cells; a stop on
+  DRT-1231 makes the next attempt route the stuck pins' nets as well, from
+  the database written before routing;
 - the top's constraints add the slices' own margins that the views leave
   out, and flat timing joins both levels' parasitics at the slice pins;
 - `make signoff` from an empty build folder, with the hand-off views
   (`make handoff`) and the integration notes;
 - the project's own checks, each shown to fail on a bad input
-  (`make check-cases`, 16 cases; flat timing fails on any violated corner
-  or mode).
+  (`make check-cases`, 22 cases, five of them for the slice's placement
+  gate; flat timing fails on any violated corner or mode).
 
 Open:
 
@@ -129,7 +144,20 @@ Open:
   wires, and routed again the capture clock moves by a few ps: its 12 ps
   margin at FF came out at 3.6 ps (runs/14_top_electrical.rst);
 - the scripted ECO stage of the slice is not needed at this commit and was
-  not run on this build.
+  not run on this build;
+- release 1.1: no run of `make signoff` from a clean checkout has been made
+  on the new flow, and neither rebuild of runs/16_top_correlation.rst was
+  signed off;
+- the global route estimate misses the 10 ps aimed at: on the rebuild with
+  the flow's tree the extraction came out 102.9 ps under it on setup at SS
+  (the slices' AR outputs into the AR merge) and 33.2 ps on hold at FF (the
+  slice branch, over the slices, comes out 28 ps later than estimated);
+- every clock-network pin within 60 ps at TT, and the register skew aimed
+  at 50 ps: on the rebuild with the flow's tree, 34 of 9,090 pins are over
+  (worst 123.4 ps, a delay buffer's input; 319 on release 1.0's top) and
+  the skew is 57.7 ps at SS, both on the flow's own extraction; that
+  rebuild also leaves one net at 322.8 ps against its 320 ps limit at SS
+  after the threshold swap (`clock_network_slew` in `signoff/pending`).
 
 ## Tools
 
