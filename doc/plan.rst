@@ -674,6 +674,24 @@ delay in its timing view) on the mean of the top's registers. Flat timing
 across both levels is the final judge. ``hclk`` has its own small tree in
 the north strip, built the same way.
 
+Every pin of the clock network is held to the registers' 60 ps at TT: tree
+buffers, clock gates, the slices' clock pins and the registers. ASAP7's
+wires are resistive (M4 about 22 ohm/um), and in the routed tops a BUFx16f
+at the head of a 120 to 150 um trunk still left 123 ps at its far loads;
+the placement estimate at SS had put the same pins at 121 ps, so the tree
+stage sees them. Before the balances measure anything, the tree stage
+therefore sizes every clock driver over 50 ps at SS on the placement
+estimate, and a buffer that is already the largest and drives no register
+or slice gets a repeater: the loads beyond half of the farthest load's
+distance go behind a BUFx16f placed that far toward their middle, and a
+port's net gets one beside the port. The branch balance runs after that,
+and once more after the delay buffers between nested parents and their
+leaves have been sized. The global route stage sizes the drivers again on
+its own wires (60 ps at SS), and the ECO on the extracted routes (70 ps).
+The ECO's slice balance delays whichever root is early: the slice root
+when the slices' registers come before the mean of the top's registers,
+the register root when they come after it.
+
 Wire RC on the global routes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -65,7 +65,7 @@ TOP_ENV = THREADS=$(TOP_THREADS) LIMITS_SDC=$(TOP_LIMITS_SDC) SLICE_LIB_SS=$(SLI
   SLICE_LIB_TT=$(SLICE)/views/saury_slice_tt.lib SLICE_LIB_FF=$(SLICE)/views/saury_slice_ff.lib
 
 $(TOP)/4_cts.hash: $(TOP)/3_place.odb FORCE
-	@$(STAMP) $@ $(TOP)/3_place.odb $(TOP_SLICE_VIEWS) $(TOP_FUNC_SDC) $(TOP_LIMITS_SDC) flow/top/cts.tcl $(TOP_BACK)
+	@$(STAMP) $@ $(TOP)/3_place.odb $(TOP_SLICE_VIEWS) $(TOP_FUNC_SDC) $(TOP_LIMITS_SDC) flow/top/cts.tcl flow/top/clock_slew.tcl $(TOP_BACK)
 
 $(TOP)/4_cts.odb: $(TOP)/4_cts.hash
 	$(TOP_ENV) ODB_IN=$(TOP)/3_place.odb SDC=$(TOP_FUNC_SDC) ODB_OUT=$@ \

@@ -1,4 +1,5 @@
-# saury_top clock driver sizing, sourced by the global route stage and the ECO
+# saury_top clock driver sizing and repeaters, sourced by the tree stage, the global route stage and
+# the ECO
 # Every cell that drives a clock pin (a register's, a leaf's or a tree buffer's) at over a slew
 # limit at SS gets the next larger size of its kind, until none is over. This shortens the late
 # branches and leaves the early ones as they are. Routed, some of the tree stage's delay buffers
@@ -39,14 +40,48 @@ proc slow_clock_drivers {pins limit} {
 # second driver at the middle of the farther half of the loads, moved the branches apart: in one
 # trial 36 splits took the top from -36.5 to -90.9 ps of setup at SS and from -48.0 to -151.5 ps
 # of hold at FF, with no branch balance after it.
-proc repair_clock_slew {limit {refresh ""}} {
+#
+# With REPEAT, as in the tree stage, a buffer at the largest size whose net reaches no register or
+# slice gets a repeater instead (split_far_loads), and so does a clock port's net. In the first
+# routed top with the register tree's long-wire buffers, trunk nets of 120 to 150 um from a
+# BUFx16f reached 123 ps at TT at their far loads (the branch balance's delay buffers), and the
+# placement estimate at SS had put them at 121 ps; no size mends such a wire.
+set ::repeater_cell BUFx16f_ASAP7_75t_SL
+set ::repeater_count 0
+
+proc reaches_leaf {net} {
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL)} [$master getName]]} { return 1 }
+  }
+  return 0
+}
+
+proc slow_port_nets {pins limit} {
+  set nets {}
+  foreach pin $pins {
+    if {[get_property $pin slew_max] <= $limit} continue
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {[$net getFirstOutput] eq "NULL" && [llength [$net getBTerms]]} {
+      dict set nets [$net getName] $net
+    }
+  }
+  return $nets
+}
+
+proc repair_clock_slew {limit {refresh ""} {repeat 0}} {
   set db [ord::get_db]
   set resized 0
+  set repeated 0
   set kept {}
-  for {set round 0} {$round < 6} {incr round} {
+  # A round either sizes or, once nothing is left to size, repeats: insert_buffer stops on
+  # EST-0104 (inconsistent parasitics state) behind a size change that was not estimated again.
+  for {set round 0} {$round < 10} {incr round} {
     set pins [clock_pins]
     set drivers [slow_clock_drivers $pins $limit]
     set changed 0
+    set kept {}
+    set nets {}
     dict for {name inst} $drivers {
       set master [[$inst getMaster] getName]
       set sizes [expr {[string match ICG* $master] ? $::gate_sizes : $::buffer_sizes}]
@@ -55,8 +90,19 @@ proc repair_clock_slew {limit {refresh ""}} {
         $inst swapMaster [$db findMaster [lindex $sizes [expr {$size + 1}]]]
         incr resized
         incr changed
+      } elseif {$repeat && $master in $::buffer_sizes && ![reaches_leaf [[$inst findITerm Y] getNet]]} {
+        set net [[$inst findITerm Y] getNet]
+        dict set nets [$net getName] $net
       } else {
         dict set kept $name $master
+      }
+    }
+    if {$repeat && $changed == 0} {
+      set nets [dict merge $nets [slow_port_nets $pins $limit]]
+      dict for {name net} $nets {
+        split_far_loads $net $::repeater_cell clock_repeat_[incr ::repeater_count]
+        incr repeated
+        incr changed
       }
     }
     if {$changed == 0} break
@@ -67,6 +113,6 @@ proc repair_clock_slew {limit {refresh ""}} {
   dict for {name master} $kept {
     puts "clock slew: driver $name ($master) left as it is"
   }
-  puts "clock slew: $resized clock drivers resized,\
+  puts "clock slew: $resized clock drivers resized, $repeated repeaters,\
     [dict size [slow_clock_drivers [clock_pins] $limit]] still over $limit ps at SS"
 }

@@ -255,6 +255,17 @@ proc add_delay {loads location} {
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 read_sdc $::env(LIMITS_SDC)
+
+# Clock slew
+# Every driver in the clock network is sized, and a trunk whose driver is at the largest size gets
+# repeaters (flow/top/clock_slew.tcl), before the balances below measure the branches. The limit is
+# 10 ps under the 60 ps that the clock pins are held to at TT: on the first routed top with this
+# tree, the trunks' far loads came out at TT within 3 ps of this estimate at SS, and the global
+# route stage sizes again on its own wires.
+source flow/top/clock_slew.tcl
+set tree_slew_limit 50
+repair_clock_slew $tree_slew_limit {estimate_parasitics -placement} 1
+detailed_placement
 estimate_parasitics -placement
 set insertion [view_insertion]
 puts [format "cts: slice insertion delay from the view %.1f ps" [expr {$insertion * 1e12}]]
@@ -315,45 +326,56 @@ proc branches {clock} {
   return $found
 }
 
-foreach clock {clk hclk} {
-  set step 15e-12
-  for {set pass 0} {$pass < 4} {incr pass} {
-    set found [branches $clock]
-    set arrivals [lmap {parent entry} $found {lindex $entry 0}]
-    set latest [tcl::mathfunc::max {*}$arrivals]
-    puts [format "cts: %s, %d branches from %.1f to %.1f ps" $clock [dict size $found] \
-      [expr {[tcl::mathfunc::min {*}$arrivals] * 1e12}] [expr {$latest * 1e12}]]
-    set counts {}
-    dict for {parent entry} $found {
-      lassign $entry arrival targets nested
-      set count [expr {int(($latest - $arrival) / $step + ($pass ? 0.5 : 0.0))}]
-      if {$count <= 0} continue
-      if {$nested} {
-        puts "cts: $parent drives other tree buffers, delayed at its [llength $targets] leaves"
+proc balance_branches {} {
+  foreach clock {clk hclk} {
+    set step 15e-12
+    for {set pass 0} {$pass < 4} {incr pass} {
+      set found [branches $clock]
+      set arrivals [lmap {parent entry} $found {lindex $entry 0}]
+      set latest [tcl::mathfunc::max {*}$arrivals]
+      puts [format "cts: %s, %d branches from %.1f to %.1f ps" $clock [dict size $found] \
+        [expr {[tcl::mathfunc::min {*}$arrivals] * 1e12}] [expr {$latest * 1e12}]]
+      set counts {}
+      dict for {parent entry} $found {
+        lassign $entry arrival targets nested
+        set count [expr {int(($latest - $arrival) / $step + ($pass ? 0.5 : 0.0))}]
+        if {$count <= 0} continue
+        if {$nested} {
+          puts "cts: $parent drives other tree buffers, delayed at its [llength $targets] leaves"
+        }
+        for {set index 0} {$index < $count} {incr index} {
+          lassign [[lindex $targets 0] getAvgXY] found_xy x y
+          add_delay $targets [list [microns $x] [microns $y]]
+        }
+        dict set counts $parent [list $count $arrival]
       }
-      for {set index 0} {$index < $count} {incr index} {
-        lassign [[lindex $targets 0] getAvgXY] found_xy x y
-        add_delay $targets [list [microns $x] [microns $y]]
+      if {![dict size $counts]} break
+      set total [tcl::mathop::+ {*}[lmap {parent entry} $counts {lindex $entry 0}]]
+      puts "cts: $clock, $total delay buffers ahead of [dict size $counts] branches"
+      estimate_parasitics -placement
+      set now [branches $clock]
+      # A branch delayed at its leaves has a new parent, and is left out of the measure.
+      set gained 0.0
+      set measured 0
+      dict for {parent entry} $counts {
+        if {![dict exists $now $parent]} continue
+        set gained [expr {$gained + [lindex [dict get $now $parent] 0] - [lindex $entry 1]}]
+        incr measured [lindex $entry 0]
       }
-      dict set counts $parent [list $count $arrival]
+      set step [expr {$measured ? max(5e-12, $gained / $measured) : $step}]
+      puts [format "cts: %.1f ps a delay buffer" [expr {$step * 1e12}]]
     }
-    if {![dict size $counts]} break
-    set total [tcl::mathop::+ {*}[lmap {parent entry} $counts {lindex $entry 0}]]
-    puts "cts: $clock, $total delay buffers ahead of [dict size $counts] branches"
-    estimate_parasitics -placement
-    set now [branches $clock]
-    # A branch delayed at its leaves has a new parent, and is left out of the measure.
-    set gained 0.0
-    set measured 0
-    dict for {parent entry} $counts {
-      if {![dict exists $now $parent]} continue
-      set gained [expr {$gained + [lindex [dict get $now $parent] 0] - [lindex $entry 1]}]
-      incr measured [lindex $entry 0]
-    }
-    set step [expr {$measured ? max(5e-12, $gained / $measured) : $step}]
-    puts [format "cts: %.1f ps a delay buffer" [expr {$step * 1e12}]]
   }
 }
+balance_branches
+
+# The delay buffers ahead of a branch take its input's place on the trunk, but those between a nested
+# parent and its leaves drive the leaves' spread: sized or repeated, they move their branches, so
+# the balance runs once more.
+repair_clock_slew $tree_slew_limit {estimate_parasitics -placement} 1
+detailed_placement
+estimate_parasitics -placement
+balance_branches
 
 # Each round adds as many buffers as the last round's delay a buffer says are needed. The count is
 # capped, because a view with a wrong clock pin load can ask for a nanosecond.

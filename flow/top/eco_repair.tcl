@@ -41,9 +41,12 @@ if {"clock" in $steps} {
 # Slice clock balance
 # The tree stage balances the slices against the top's registers on estimated wires. Delay buffers
 # go ahead of the slice tree's root, beside the clk port, while the slices' registers (clock pin plus
-# the view's insertion delay) come before the mean of the top's registers. In the first routed top
-# the slices came out 20 to 90 ps after that mean, once the clock nets' parasitics were read (a
-# SPEF node named like a cell is read as its pin, which lost those nets' wires).
+# the view's insertion delay) come before the mean of the top's registers, and ahead of the register
+# tree's root while they come after it. In the first routed top the slices came out 20 to 90 ps after
+# that mean, once the clock nets' parasitics were read (a SPEF node named like a cell is read as its
+# pin, which lost those nets' wires); in the rebuild with the smaller sink clusters, 56.2 ps after
+# it, which the slices' AR outputs into the AR merge paid for in setup at SS. Delay at the register
+# root moves the ports' budgets with the registers, so the constraints are read again after it.
 proc view_insertion {} {
   set handle [open $::env(SLICE_LIB_SS)]
   set text [read $handle]
@@ -69,27 +72,46 @@ proc slice_offset {} {
 
 if {"clock" in $steps} {
   set insertion [view_insertion]
-  set slice_root [$block findInst clock_slices_root]
-  if {$slice_root eq "NULL"} { error "eco: no clock_slices_root" }
-  lassign [[$slice_root findITerm A] getAvgXY] found root_x root_y
+  # insert_buffer appends a number to the register root's name (clock_registers_root12346)
+  set roots {}
+  foreach inst [$block getInsts] {
+    foreach name {clock_slices_root clock_registers_root} {
+      if {[regexp "^$name\\d*\$" [$inst getName]]} {
+        if {[dict exists $roots $name]} { error "eco: two instances named like $name" }
+        dict set roots $name $inst
+      }
+    }
+  }
+  foreach name {clock_slices_root clock_registers_root} {
+    if {![dict exists $roots $name]} { error "eco: no $name" }
+  }
   set step 15e-12
   set added 0
+  set register_delay 0
   set offset [slice_offset]
-  while {$offset < -max(8e-12, $step / 2) && $added < 24} {
+  while {abs($offset) >= max(8e-12, $step / 2) && $added < 24} {
     puts [format "eco: slice registers %.1f ps after the top's registers" [expr {$offset * 1e12}]]
-    set count [expr {max(1, min(24 - $added, int(-$offset / $step)))}]
+    set count [expr {max(1, min(24 - $added, int(abs($offset) / $step)))}]
+    set name [expr {$offset > 0 ? "clock_registers_root" : "clock_slices_root"}]
+    set input [[dict get $roots $name] findITerm A]
+    lassign [$input getAvgXY] found root_x root_y
     for {set index 0} {$index < $count} {incr index} {
-      set input [$slice_root findITerm A]
       insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -net [[$input getNet] getName] \
-        -load_pins [list [sta::find_pin clock_slices_root/A]] \
+        -load_pins [list [sta::find_pin [[dict get $roots $name] getName]/A]] \
         -location [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]] \
         -buffer_name eco_slice_delay_[incr added] -net_name eco_slice_delay_$added
     }
+    if {$offset > 0} { incr register_delay $count }
     set previous $offset
     set offset [slice_offset]
     set step [expr {max(5e-12, abs($offset - $previous) / $count)}]
   }
-  puts [format "eco: slice registers %.1f ps after the top's registers, %d delay buffers" [expr {$offset * 1e12}] $added]
+  puts [format "eco: slice registers %.1f ps after the top's registers, %d delay buffers (%d at the register root)" \
+    [expr {$offset * 1e12}] $added $register_delay]
+  if {$register_delay} {
+    read_sdc $::env(SDC)
+    read_sdc $::env(LIMITS_SDC)
+  }
   corner_summary "eco, slices balanced"
 }
 
@@ -105,6 +127,18 @@ if {"clock" in $steps} {
 set eco_hold_margin [expr {$hold_margin + 4}]
 if {"repair" in $steps} {
   repair_design -slew_margin 20 -cap_margin 10
+  # Here repair_design reads the nets that it leaves alone from a wire-load model (EST-0027), so a
+  # routed net over its limit on the extracted wires can pass through it unchanged: in the rebuild
+  # of the record "Top: estimate against extraction, hold before routing, the tree's transitions
+  # and the ECO's routing", a 162 um M2 and M3 net from a BUFx12f to one load (net11837) stayed at
+  # 331 ps at SS against 320. Each net still over its limit on the routed wires gets a buffer.
+  set slew_splits 0
+  dict for {net item} [slew_violators ss] {
+    lassign $item inst worst db_net
+    puts [format "eco: net %s at %.1f ps at SS after repair_design" $net $worst]
+    split_far_loads $db_net BUFx12f_ASAP7_75t_SL eco_slew_[incr slew_splits]
+  }
+  puts "eco: $slew_splits nets over their slew limit split"
   corner_summary "eco, slew repaired"
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]

@@ -87,6 +87,89 @@ proc estimate_global_routes {folder} {
   }
 }
 
+# Pins over their slew limit at SCENE, as the timer's own check lists them (it leaves out pins that
+# the mode holds constant), by net: {net {driving instance or NULL} worst slew database net}
+proc slew_violators {scene} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -scenes $scene -violators -digits 3
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $text "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || $line eq "max slew" || [regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line]
+        || [regexp {^-+$} $line]} continue
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)$} $line -> name limit slew slack]} {
+      error "slew: unparsed line in the slew report: $line"
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} { error "slew: no pin $name" }
+    set net [get_nets -of_objects $pin]
+    set driver [lindex [get_pins -of_objects $net -filter "direction==output"] 0]
+    set inst NULL
+    if {$driver ne ""} { set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]] }
+    set net_name [get_full_name $net]
+    if {![dict exists $drivers $net_name] || [lindex [dict get $drivers $net_name] 1] < $slew} {
+      dict set drivers $net_name [list $inst $slew [sta::sta_to_db_net $net]]
+    }
+  }
+  return $drivers
+}
+
+# Long nets
+# A net's loads beyond half of the farthest load's distance from its driver (x plus y) go behind a
+# new buffer of MASTER, placed that far along the way from the driver toward their middle: a single
+# far load gets it halfway. A net driven by a port gets the buffer beside the port, with every load.
+# The new net keeps the old one's signal type. Returns the new buffer.
+proc split_far_loads {net master name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set port 0
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    lassign [$driver getAvgXY] found dx dy
+  } else {
+    set bterms [$net getBTerms]
+    if {![llength $bterms]} { error "split: net [$net getName] has no driver" }
+    set box [[lindex [[lindex $bterms 0] getBPins] 0] getBBox]
+    set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+    set port 1
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list [expr {abs($x - $dx) + abs($y - $dy)}] $x $y $iterm]
+  }
+  if {![llength $loads]} { error "split: net [$net getName] has no load" }
+  set farthest [tcl::mathfunc::max {*}[lmap load $loads {lindex $load 0}]]
+  set far {}
+  foreach load $loads {
+    if {$port || [lindex $load 0] > $farthest / 2.0} { lappend far $load }
+  }
+  set cx [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / double([llength $far])}]
+  set cy [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / double([llength $far])}]
+  if {$port} {
+    # inward from the port, toward the loads, by a row or so
+    set fraction [expr {min(1.0, 3.0 * $dbu / max(1.0, abs($cx - $dx) + abs($cy - $dy)))}]
+  } else {
+    set fraction [expr {min(1.0, $farthest / 2.0 / max(1.0, abs($cx - $dx) + abs($cy - $dy)))}]
+  }
+  set x [expr {($dx + $fraction * ($cx - $dx)) / $dbu}]
+  set y [expr {($dy + $fraction * ($cy - $dy)) / $dbu}]
+  set iterms [lmap load $far {lindex $load 3}]
+  set pins [lmap iterm $iterms {sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+  insert_buffer -buffer_cell $master -net [$net getName] -load_pins $pins -location [list $x $y] \
+    -buffer_name $name -net_name $name
+  set new [[lindex $iterms 0] getNet]
+  if {$new eq $net} { error "split: no buffer inserted on [$net getName]" }
+  $new setSigType [$net getSigType]
+  set buffer [[$new getFirstOutput] getInst]
+  puts [format "split: %s, %d of %d loads behind %s at %.1f %.1f" [$net getName] [llength $far] \
+    [llength $loads] [$buffer getName] $x $y]
+  return $buffer
+}
+
 proc corner_summary {stage {corners {ss ff}}} {
   foreach corner $corners {
     set scene [sta::find_scene $corner]

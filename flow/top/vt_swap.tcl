@@ -21,34 +21,6 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 corner_summary "vt swap, routed"
 
-# Pins over their slew limit at SS, as the timer's own check lists them (it leaves out pins that
-# the mode holds constant), by the instance that drives each one's net
-proc slow_drivers {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -scenes ss -violators -digits 3
-  set text [sta::redirect_string_end]
-  set drivers {}
-  foreach line [split $text "\n"] {
-    set line [string trim $line]
-    if {$line eq "" || $line eq "max slew" || [regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line]
-        || [regexp {^-+$} $line]} continue
-    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)$} $line -> name limit slew slack]} {
-      error "vt swap: unparsed line in the slew report: $line"
-    }
-    set pin [sta::find_pin $name]
-    if {$pin eq "NULL"} { error "vt swap: no pin $name" }
-    set net [get_nets -of_objects $pin]
-    set driver [lindex [get_pins -of_objects $net -filter "direction==output"] 0]
-    set inst NULL
-    if {$driver ne ""} { set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]] }
-    set net_name [get_full_name $net]
-    if {![dict exists $drivers $net_name] || [lindex [dict get $drivers $net_name] 1] < $slew} {
-      dict set drivers $net_name [list $inst $slew]
-    }
-  }
-  return $drivers
-}
-
 # The next faster flavour of a standard cell: L to R, R to SL
 proc faster_master {master} {
   if {![regexp {^(.*)_ASAP7_75t_(L|R)$} [$master getName] -> base flavour]} { return NULL }
@@ -58,7 +30,7 @@ proc faster_master {master} {
 
 set swapped 0
 for {set round 1} {$round <= 2} {incr round} {
-  set drivers [slow_drivers]
+  set drivers [slew_violators ss]
   set changed 0
   dict for {net item} $drivers {
     lassign $item inst worst
@@ -84,7 +56,7 @@ for {set round 1} {$round <= 2} {incr round} {
   }
   if {$changed == 0} break
 }
-set left [slow_drivers]
+set left [slew_violators ss]
 puts "vt swap: $swapped cells swapped, [dict size $left] nets still over their slew limit at SS"
 corner_summary "vt swap, slew"
 
