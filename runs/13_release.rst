@@ -1,6 +1,8 @@
 Release run: both levels from a fresh checkout
 ==============================================
 
+Superseded by release 1.1 (runs/17_release_1_1.rst).
+
 The machine's build folder was empty at the start of this run, so both
 levels were built again from the committed files, in a fresh clone with
 its own empty build folder under ``/var/cache``. Before the top reached

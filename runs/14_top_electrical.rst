@@ -1,6 +1,8 @@
 Top: slew at the slices' pins, ECO drift and the threshold swap
 ================================================================
 
+Superseded by release 1.1 (runs/17_release_1_1.rst).
+
 The release run (runs/13_release.rst) left the top with two slew pins open
 at SS and flat timing 1.7 ps short of hold at FF. Read again on that
 build's ``7_eco``, both had causes in the flow, and a third, larger miss

@@ -59,6 +59,11 @@ run  level   stage reached          WNS (ns)   TNS (ns)    hold (ns)   overflow 
 48   top     detailed route, final  -0.0841    -3.609      -0.0203 FF  0         0                      16_top_correlation.rst
 49   top     ECO routed, extracted  +0.0137    0           +0.0065 FF  0         0                      16_top_correlation.rst
 50   top     threshold swap         +0.0137    0           +0.0116 FF  0         0                      16_top_correlation.rst
+51   slice   full sign-off, PASS    +0.0305    0           +0.0075 FF  0         0      3,982 (56.2%)   17_release_1_1.rst
+52   top     global route repaired  -0.0065    -0.0197     +0.0099 FF  0                                17_release_1_1.rst
+53   top     detailed route, final  -0.0820    -2.000      -0.0017 FF  0         0                      17_release_1_1.rst
+54   top     ECO routed, extracted  +0.0070    0           +0.0096 FF  0         0                      17_release_1_1.rst
+55   top     full sign-off, FAIL    +0.0112    0           +0.0103 FF  0         0      6,122 (77.1%)   17_release_1_1.rst
 ===  ======  =====================  =========  ==========  ==========  ========  =====  ==============  ===========================
 
 Run 6 is the slice's clock tree, routing and fill on the scripts of commit
@@ -142,3 +147,10 @@ flow's own extraction and no sign-off run: runs 45 and 46 on the flow of
 commit 85c8929 with the tree of release 1.0, runs 47 to 50 on that of
 commit d422373 with clusters of 16 and feed buffers.
 
+Runs 51 to 55 are release 1.1 (runs/17_release_1_1.rst): ``make signoff``
+from a fresh clone of commit d6bb21e with an empty build folder, 12
+threads for the top from the tree stage on, 4 for its placement and 8 for
+the slice. Run 51 is the slice's sign-off there and its ``--release``
+run, both PASS. Run 55 is the top's sign-off in ``make signoff``, which
+failed on the record check alone beside the open IR row. Release 1.0's
+runs (runs/13_release.rst and runs/14_top_electrical.rst) are superseded.

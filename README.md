@@ -17,30 +17,23 @@ clock trees are drawn in `runs/images/top_clock_tree.png`.
 
 ## Targets and results
 
-Release 1.0 is the run of commit c6482d3 (runs/13_release.rst): both
-levels built from an empty build folder in a fresh clone by `make signoff`,
-after the slice's stages and the top's synthesis, whose inputs did not
-change, had been built there first. Slice figures come from its release
-run, `signoff run signoff/saury_slice.toml --release` on that build
-(SIGNOFF PASS; its figures equal the slice's record of commit 9464157).
+Release 1.1 is the run of commit d6bb21e (runs/17_release_1_1.rst):
+`make signoff` once, from a fresh clone with an empty build folder, then
+`signoff run signoff/saury_slice.toml --release` on that build. Every
+figure in the table below comes from that run. Release 1.0
+(runs/13_release.rst and runs/14_top_electrical.rst) is superseded.
 
-Top figures come from the top built again in that clone from its global
-route repair, on the flow of commit b08bb2d with the threshold swap stage
-of commit 4e44566 (runs/14_top_electrical.rst): `signoff run
-signoff/saury_top.toml --record -j 12` on its `7_1_vt` at commit 04e435a
-(a change of `signoff/pending` only), and the own checks of `make
-own-checks` on the same databases, unless the table names another run.
-The top is not signed off: its run is SIGNOFF OPEN on the IR drop alone,
-a 'tool:' row whose own check stands in and passes.
+The slice is signed off: SIGNOFF PASS with the release bars. The top is
+not signed off. Its sign-off inside `make signoff` gave SIGNOFF FAIL, 28
+passed, for two reasons:
 
-The flow has changed since those runs (commits 9b4e8ff to d422373, for
-release 1.1): the global route stages use wire RC fitted against a routed
-top's extraction, repair hold before routing, and size the clock drivers on
-the estimated wires of each round; the tree has smaller sink clusters; the
-ECO routes only the nets that it changed. A top rebuilt on that flow is
-recorded in runs/16_top_correlation.rst and has not been signed off. Release
-1.1, a run of `make signoff` from a clean checkout, has not been made, so
-the table below still gives release 1.0's figures.
+- the record check: the top's wires are 2.0% longer than the figure that
+  `runs/signoff.csv` holds from release 1.0;
+- the IR drop: the 'tool:' row, which is open.
+
+A second run with `--record` on the same database writes this top's
+figures; its verdict is in runs/17. `make signoff` also fails the clock
+report, where 2 clock-network pins are over 60 ps at TT.
 
 | target | specification | result | from |
 |---|---|---|---|
@@ -48,34 +41,34 @@ the table below still gives release 1.0's figures.
 | bursts issued per cycle, all hits | at least 2 | 2.000 | bench `+test=workload` |
 | hit latency, request to AR | at most 11 cycles | 10 | bench `+test=workload` |
 | fill latency, fill beat to AR | at most 11 cycles | 7 | bench `+test=workload` |
-| slice sign-off | SIGNOFF PASS | PASS, 29 checks, with the release bars (`--release`) | slice release run |
-| slice setup WNS, func, SS / TT / FF | no violation | +30.5 / +158.6 / +216.7 ps, TNS 0 | slice release run |
-| slice hold WNS, func, SS / TT / FF | no violation | +15.5 / +12.0 / +7.5 ps, TNS 0 | slice release run |
-| slice shift setup / hold WNS at SS | no violation | +5,721 / +15.5 ps | slice release run |
-| slice clock arrival at SS, skew | at most 250 ps | 224 ps mean, skew 38.7 ps | slice release run |
-| slice DRC, LVS, router violations | clean | 0 (11,195 stock-rule markers), clean, 0 | slice release run |
-| slice IR drop, fed at the top's landings | at most 1% | 0.68% (VSS), 0.59% (VDD) | slice release run |
-| slice power, workload at TT | | 37.8 mW | slice release run |
-| slice cells, utilization | 22,000 planned | 22,019 synthesized, 27,237 placed, 56.2% | slice release run |
-| slice outline | at most 14,714 um2 | die 126.144 x 116.640 um (14,713.4 um2), core 121.824 x 112.320 um | slice release run |
+| slice sign-off | SIGNOFF PASS | PASS, 29 checks, with the release bars (`--release`) | release 1.1 |
+| slice setup WNS, func, SS / TT / FF | no violation | +30.5 / +158.6 / +216.7 ps, TNS 0 | release 1.1 (slice release run) |
+| slice hold WNS, func, SS / TT / FF | no violation | +15.5 / +12.0 / +7.5 ps, TNS 0 | release 1.1 (slice release run) |
+| slice shift setup / hold WNS at SS | no violation | +5,721 / +15.5 ps | release 1.1 (slice release run) |
+| slice clock arrival at SS, skew | at most 250 ps | 224 ps mean, skew 38.7 ps | release 1.1 (slice release run) |
+| slice DRC, LVS, router violations | clean | 0 (11,195 stock-rule markers), clean, 0 | release 1.1 (slice release run) |
+| slice IR drop, fed at the top's landings | at most 1% | 0.68% (VSS), 0.59% (VDD) | release 1.1 (slice release run) |
+| slice power, workload at TT | | 37.8 mW | release 1.1 (slice release run) |
+| slice cells, utilization | 22,000 planned | 22,019 synthesized, 27,237 placed, 56.2% | release 1.1 (slice release run) |
+| slice outline | at most 14,714 um2 | die 126.144 x 116.640 um (14,713.4 um2), core 121.824 x 112.320 um | release 1.1 (slice release run) |
 | MISS_ENTRIES | 8 to 24 | 8 | RTL |
-| SLVT share | at most 35% | slice 12.3%, top 3.8% | `make own-checks` |
+| SLVT share | at most 35% | slice 12.3%, top 5.5% | release 1.1, `make own-checks` |
 | coverage, lines / branches | at least 90% | slice 100 / 100%, top 99.6 / 99.7% | full runs |
 | mutants, all / control | 26 of 30, 14 of 20 | slice 29 / 19, top 28 / 17 | `signoff run --only design,bench,coverage,mutants` at both levels (runs/15_survivors.rst) |
-| references to the withdrawn fakeram_256x128 | none | none | `make check-withdrawn-all` |
-| top cells | 26,000 planned | 25,705 synthesized, 36,003 placed and routed | top full run |
-| top outline | at most 162,895 um2, 2:1 | die 570.780 x 285.390 um (162,894.9 um2), core 568.620 x 283.230 um | top full run |
-| top sign-off | SIGNOFF PASS | OPEN: 28 passed; open: ir ('tool:' row) | top full run |
-| top setup WNS, func, SS / TT / FF | no violation | +13.0 / +274.1 / +341.9 ps, TNS 0 | top full run |
-| top hold WNS, func, SS / TT / FF | no violation | +20.5 / +14.1 / +3.6 ps, TNS 0 | top full run |
-| top shift setup / hold WNS | no violation | +871.2 (SS) / +3.6 (FF) ps; reset removal +17.0 ps (FF) | top full run |
-| top slew, capacitance | within Liberty, 320 ps at the slices' pins | none over at any corner (worst 0.2961 ns at SS, a slice pin); capacitance within | top full run |
-| top register clock at SS | skew at most 50 ps (aim) | 394.0 ps mean, skew 73.5 ps, port skew 29.2 ps; clock slew 46.2 ps at TT (at most 60) | top full run, `make clock-report` |
-| top DRC, LVS, router, grid | clean | 0 beyond stock (125,193 stock-rule markers), LVS clean (traced), 0, pass | top full run |
-| top IR drop | at most 2.0% (top's share of 3%) | sign-off 2.90% (VDD) / 3.79% (VSS) at the slices' pin middles ('tool:' row); own check 1.92% (VDD) / 1.52% (VSS) at the slices' landings, 1.01% / 0.57% at the top's cells | top full run, `make ir-landings` |
-| top power, workload at TT | | 307.7 mW (302.2 mW in the eight slices) | top full run |
-| top utilization | | 77.1% with slices | top full run |
-| flat timing across both levels | no violation | setup SS +15.3 ps (func), +871.2 ps (shift); hold SS +20.5 ps, FF +3.6 ps (func and shift) | `make flat-timing` |
+| references to the withdrawn fakeram_256x128 | none | none (132 files) | release 1.1, `make check-withdrawn-all` |
+| top cells | 26,000 planned | 25,705 synthesized, 38,018 placed and routed (by stage in runs/17) | release 1.1 |
+| top outline | at most 162,895 um2, 2:1 | die 570.780 x 285.390 um (162,894.9 um2), core 568.620 x 283.230 um | release 1.1 |
+| top sign-off | SIGNOFF PASS | FAIL in `make signoff`: 28 passed; failed: record (wire length 2.0% over release 1.0's record); open: ir ('tool:' row) | release 1.1 |
+| top setup WNS, func, SS / TT / FF | no violation | +11.2 / +297.3 / +372.7 ps, TNS 0 | release 1.1 |
+| top hold WNS, func, SS / TT / FF | no violation | +27.3 / +18.4 / +10.3 ps, TNS 0 | release 1.1 |
+| top shift setup / hold WNS | no violation | +885.3 (SS) / +10.3 (FF) ps; reset removal +21.6 ps (FF) | release 1.1 |
+| top slew, capacitance | within Liberty, 320 ps at the slices' pins | none over at any corner (worst 309.9 ps at FF, 285.9 ps at SS); capacitance within | release 1.1 |
+| top register clock at SS | skew at most 50 ps (aim) | 687.8 ps mean, skew 89.2 ps (sign-off 88.0 ps), port skew 27.9 ps; register clock slew 45.1 ps at TT; 2 of 9,548 clock-network pins over 60 ps at TT (worst 66.0 ps) | release 1.1, `make clock-report` |
+| top DRC, LVS, router, grid | clean | 0 beyond stock (128,070 stock-rule markers), LVS clean, 0, pass | release 1.1 |
+| top IR drop | at most 2.0% (top's share of 3%) | sign-off 2.90% (VDD) / 3.79% (VSS) at the slices' pin middles ('tool:' row); own check 1.92% / 1.52% at the slices' landings, 0.78% / 0.62% at the top's cells | release 1.1, `make ir-landings` |
+| top power, workload at TT | | 308.8 mW | release 1.1 |
+| top utilization | | 77.1% with slices | release 1.1 |
+| flat timing across both levels | no violation | setup SS +11.2 ps (func), +885.3 ps (shift); hold SS +16.0 ps, FF +4.1 ps (func and shift) | release 1.1, `make flat-timing` |
 | scan shift through every chain | passes | slice 4 chains, 1,364 shifts; top 20 chains, 2,931 shifts; both pass | `make scan-shift` |
 
 ## Status
@@ -101,8 +94,8 @@ Closed at this commit:
   per group of at most 20 registers, beside its registers), its whole
   supply grid in the floorplan stage, clock drivers sized and long nets
   buffered on the global routes, one ECO round, and a threshold swap on
-  the ECO's routes for the last slew and setup misses (`7_1_vt`); in the
-  full run of release 1.0's top figures,
+  the ECO's routes for the last slew and setup misses (`7_1_vt`); in
+  release 1.1,
   timing (setup and hold at every corner, in both modes), clocks,
   electrical (the slices' pins included), function, equivalence,
   gate-level simulation, crossings, power, DRC, LVS, routing, grid, sdc,
@@ -113,8 +106,8 @@ Closed at this commit:
   SDC;
 - the global route estimate compared with the routed top's extraction
   (`make top-rc-correlation`), and its wire RC fitted from that by net
-  class (the plan, "Wire RC on the global routes"); hold now lands within
-  11 ps of the extraction at FF, where it was 36 ps off;
+  class (the plan, "Wire RC on the global routes"); hold lands within
+  11.6 ps of the extraction at FF in release 1.1, where it was 36 ps off;
 - the ECO routes only the nets of new, resized or moved cells; a stop on
   DRT-1231 makes the next attempt route the stuck pins' nets as well, from
   the database written before routing;
@@ -134,30 +127,27 @@ Open:
   top's (2.90% / 3.79%), while the layout feeds those straps every 8 um;
   `make ir-landings` stands in and passes (1.92% / 1.52% at the landings,
   1.01% / 0.57% at the top's cells);
-- the register skew aimed at 50 ps is 73.5 ps on the routed top, after
-  three different attempts (the leaf-first tree, 98.6 ps; the branch
-  balance that delays a nested tree buffer at its own leaves, 77.9 ps;
-  clock drivers sized on the global routes, 76.7 ps). What limits it: the
-  upper tree's branches spread again once routed, and the leaf clock
-  gates' delays move with their routed loads;
-- the ECO's hold repair reads a resized clock driver's net with its old
-  wires, and routed again the capture clock moves by a few ps: its 12 ps
-  margin at FF came out at 3.6 ps (runs/14_top_electrical.rst);
+- the top's record check: this top's wire length, 660,460 um, is 2.0% over
+  the figure recorded for release 1.0, so its sign-off inside `make
+  signoff` fails; the `--record` run on the same `7_1_vt` is in runs/17;
+- every clock-network pin within 60 ps at TT: 2 of 9,548 pins are over,
+  the worst 66.0 ps at `clock_feed_2/A` (`clock_network_slew` in
+  `signoff/pending`). There were 319 in release 1.0;
+- the register skew aimed at 50 ps is 89.2 ps at SS (73.5 ps in release
+  1.0). The repeated and resized tree is 294 ps longer, and its routed
+  branches spread further apart than the balance on the estimate put
+  them;
+- the global route estimate against the extraction misses the 10 ps aimed
+  at. Setup at SS is 75.5 ps off, on the crossbar queue heads, whose
+  routed data is 54 ps slower; hold at FF is 11.6 ps off. The best of the
+  three tries was 46.5 / 11.3 ps, in runs/16;
+- the ECO routed only the 721 nets that it changed, plus 2 nets at pins
+  where the router stopped on DRT-1231. Every such pin so far has been
+  the SE pin of an SDFHx1 scan register; no cause closer than that was
+  found;
+- top setup at SS is +11.2 ps, against +13.0 ps in release 1.0;
 - the scripted ECO stage of the slice is not needed at this commit and was
-  not run on this build;
-- release 1.1: no run of `make signoff` from a clean checkout has been made
-  on the new flow, and neither rebuild of runs/16_top_correlation.rst was
-  signed off;
-- the global route estimate misses the 10 ps aimed at: on the rebuild with
-  the flow's tree the extraction came out 102.9 ps under it on setup at SS
-  (the slices' AR outputs into the AR merge) and 33.2 ps on hold at FF (the
-  slice branch, over the slices, comes out 28 ps later than estimated);
-- every clock-network pin within 60 ps at TT, and the register skew aimed
-  at 50 ps: on the rebuild with the flow's tree, 34 of 9,090 pins are over
-  (worst 123.4 ps, a delay buffer's input; 319 on release 1.0's top) and
-  the skew is 57.7 ps at SS, both on the flow's own extraction; that
-  rebuild also leaves one net at 322.8 ps against its 320 ps limit at SS
-  after the threshold swap (`clock_network_slew` in `signoff/pending`).
+  not run on this build.
 
 ## Tools
 
@@ -176,7 +166,7 @@ needs Debian's `rumur`.
 | `make signoff` | both levels from RTL to GDS, `signoff run` on the slice beside the top's flow and then on the top with the database checks of `make own-checks` beside it, the checks that read its output, and `make handoff` (several hours, 15 cores) |
 | `make slice-final slice-views slice-reports` | slice synthesis to GDS, its abstract and timing views (one corner a session), timing reports per corner and mode |
 | `make slice-eco` | the scripted ECO stage on the routed slice (not needed at this commit) |
-| `make top-final top-eco top-timing` | top synthesis to GDS with the slices merged, the ECO on the routed top in one round (`7_eco`: clock drivers over their limit, slice balance, functional repair and the shift mode's reset removal, then every signal net but the unchanged clock nets routed again), the threshold swap on its routes (`7_1_vt`, the database that sign-off reads), and the routed timing per corner and mode (needs the slice views) |
+| `make top-final top-eco top-timing` | top synthesis to GDS with the slices merged, the ECO on the routed top in one round (`7_eco`: clock drivers over their limit, slice balance, functional repair and the shift mode's reset removal, then only the nets of new, resized or moved cells routed again, with a retry on DRT-1231), the threshold swap on its routes (`7_1_vt`, the database that sign-off reads), and the routed timing per corner and mode (needs the slice views) |
 | `make ir-sources`, `make slice-ir-sources` | the top's supply feed points on its M9 straps (`signoff/saury_top.sources.toml`) and the slice's at the top's landings on its M5 straps (`signoff/saury_slice.sources.toml`), both generated and committed |
 | `make handoff` | the views for chip integration in `build/handoff` (GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode, a manifest), listed in the integration notes |
 | `make own-checks` | flat timing, clock report, Vt shares, scan shift, four-state simulation, withdrawn-macro and layout checks on the final databases (`own-checks-early` reads only the databases, `own-checks-late` what the top's sign-off run wrote) |
