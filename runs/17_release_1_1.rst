@@ -55,8 +55,13 @@ Top
 
     After ``make signoff``, ``signoff run signoff/saury_top.toml --record
     -j 12 --out build/signoff/saury_top_record`` ran on the same
-    ``7_1_vt`` to record this top's figures. Its verdict is in "Record
-    run" at the end of this record.
+    ``7_1_vt`` to record this top's figures in ``runs/signoff.csv``. Its
+    figures are those of the first run::
+
+        SIGNOFF OPEN saury_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+    It is open only on the IR 'tool:' row. In a recording run the record
+    check does not apply.
 
 Top timing, from the sign-off run (SPEF of sign-off's own extraction of
 ``7_1_vt``):

@@ -152,5 +152,7 @@ from a fresh clone of commit d6bb21e with an empty build folder, 12
 threads for the top from the tree stage on, 4 for its placement and 8 for
 the slice. Run 51 is the slice's sign-off there and its ``--release``
 run, both PASS. Run 55 is the top's sign-off in ``make signoff``, which
-failed on the record check alone beside the open IR row. Release 1.0's
+failed on the record check alone beside the open IR row; the
+``--record`` run after it on the same ``7_1_vt`` gave SIGNOFF OPEN on the
+IR row alone. Release 1.0's
 runs (runs/13_release.rst and runs/14_top_electrical.rst) are superseded.
