@@ -71,6 +71,12 @@ run  level   stage reached          WNS (ns)   TNS (ns)    hold (ns)   overflow 
 60   top     ECO routed, extracted  -0.0371    -0.147      +0.0059 FF  0         0                      18_release_1_1_second_run.rst
 61   top     threshold swap         +0.0074    0           +0.0059 FF  0         0                      18_release_1_1_second_run.rst
 62   top     full sign-off, FAIL    +0.0132    0           +0.0064 FF  0         0      6,125 (77.1%)   18_release_1_1_second_run.rst
+63   slice   release sign-off PASS  +0.0305    0           +0.0075 FF  0         0      3,982 (56.2%)   19_release_1_1_third_run.rst
+64   top     global route repaired  +0.0110    0           +0.0053 FF  0                                19_release_1_1_third_run.rst
+65   top     detailed route, final  -0.0645    -2.655      -0.0013 FF  0         0                      19_release_1_1_third_run.rst
+66   top     ECO routed, extracted  -0.0124    -0.0323     +0.0047 FF  0         0                      19_release_1_1_third_run.rst
+67   top     threshold swap         +0.0031    0           +0.0047 FF  0         0                      19_release_1_1_third_run.rst
+68   top     full sign-off, OPEN    +0.0080    0           +0.0057 FF  0         0      6,125 (77.1%)   19_release_1_1_third_run.rst
 ===  ======  =====================  =========  ==========  ==========  ========  =====  ==============  ===========================
 
 Run 6 is the slice's clock tree, routing and fill on the scripts of commit
@@ -173,3 +179,11 @@ same thread counts as runs 51 to 55: run 57 is the slice's ``--release``
 run, PASS; runs 58 to 61 are the top's stages with the flow's own
 extraction; run 62 is the top's sign-off, which failed on slew at 15
 pins of one net beside the open IR row. Runs 51 to 55 are superseded.
+
+Runs 63 to 68 are release 1.1: ``make signoff`` from a fresh clone of
+commit d4056fb with an empty build folder, with the same thread counts as
+runs 51 to 62 (runs/19_release_1_1_third_run.rst). Run 63 is the slice's
+``--release`` run, PASS; runs 64 to 67 are the top's stages with the
+flow's own extraction; run 68 is the top's sign-off, SIGNOFF OPEN on the
+IR 'tool:' row alone, whose figures the ``--record`` run on the same
+``7_1_vt`` wrote to ``runs/signoff.csv``. Runs 56 to 62 are superseded.

@@ -17,23 +17,21 @@ clock trees are drawn in `runs/images/top_clock_tree.png`.
 
 ## Targets and results
 
-Release 1.1 is the run of commit 31df4d5 (runs/18_release_1_1_second_run.rst):
+Release 1.1 is the run of commit d4056fb (runs/19_release_1_1_third_run.rst):
 `make signoff` once, from a fresh clone with an empty build folder, then
-`signoff run signoff/saury_slice.toml --release` on that build. Every
-figure in the table below comes from that run. Release 1.1's first run, of
-commit d6bb21e (runs/17_release_1_1.rst), and release 1.0
-(runs/13_release.rst and runs/14_top_electrical.rst) are superseded.
+`signoff run signoff/saury_slice.toml --release` and the top's
+`--record` run on that build. Every figure in the table below comes from
+that run. Release 1.1's earlier runs, of commits d6bb21e and 31df4d5
+(runs/17_release_1_1.rst, runs/18_release_1_1_second_run.rst), and
+release 1.0 (runs/13_release.rst and runs/14_top_electrical.rst) are
+superseded.
 
 The slice is signed off: SIGNOFF PASS with the release bars. The top is
-not signed off. Its sign-off inside `make signoff` gave SIGNOFF FAIL, 28
-passed, for two reasons:
-
-- slew: 15 pins over the 320 ps limit at SS (28 at FF, worst 345.5 ps),
-  all loads of one net that the ECO made and timed without wires;
-- the IR drop: the 'tool:' row, which is open.
-
-Its record check passed. Every own check passed, the clock report among
-them: every clock-network pin is within 60 ps at TT.
+not signed off: its sign-off inside `make signoff` gave SIGNOFF OPEN, 29
+passed, open on one row alone, the IR drop, which is the 'tool:' row in
+`signoff/pending`. Its record check passed, and every own check passed,
+the clock report among them: every clock-network pin is within 60 ps at
+TT.
 
 | target | specification | result | from |
 |---|---|---|---|
@@ -56,19 +54,19 @@ them: every clock-network pin is within 60 ps at TT.
 | coverage, lines / branches | at least 90% | slice 100 / 100%, top 99.6 / 99.7% | full runs |
 | mutants, all / control | 26 of 30, 14 of 20 | slice 29 / 19, top 28 / 17 | `signoff run --only design,bench,coverage,mutants` at both levels (runs/15_survivors.rst) |
 | references to the withdrawn fakeram_256x128 | none | none (122 files) | release 1.1, `make check-withdrawn-all` |
-| top cells | 26,000 planned | 25,705 synthesized, 38,034 placed and routed (by stage in runs/18) | release 1.1 |
+| top cells | 26,000 planned | 25,705 synthesized, 38,032 placed and routed (by stage in runs/19) | release 1.1 |
 | top outline | at most 162,895 um2, 2:1 | die 570.780 x 285.390 um (162,894.9 um2), core 568.620 x 283.230 um | release 1.1 |
-| top sign-off | SIGNOFF PASS | FAIL, 28 passed: electrical failed (slew, one net made by the ECO); open: ir ('tool:' row) | release 1.1 |
-| top setup WNS, func, SS / TT / FF | no violation | +13.2 / +278.3 / +369.6 ps, TNS 0 | release 1.1 |
-| top hold WNS, func, SS / TT / FF | no violation | +17.8 / +13.8 / +6.4 ps, TNS 0 | release 1.1 |
-| top shift setup / hold WNS | no violation | +880.7 (SS) / +6.4 (FF) ps; reset removal +7.1 ps (FF) | release 1.1 |
-| top slew, capacitance | within Liberty, 320 ps at the slices' pins | **missed**: 15 pins over at SS (worst 327.1 ps), 17 at TT, 28 at FF (worst 345.5 ps), all loads of `net20166`; capacitance within | release 1.1 |
-| top register clock at SS | skew at most 50 ps (aim) | 692.2 ps mean, skew 101.6 ps (sign-off 100.5 ps), port skew 34.1 ps (clk, func); register clock slew 43.7 ps at TT; 0 of 9,557 clock-network pins over 60 ps at TT (worst 58.4 ps) | release 1.1, `make clock-report` |
-| top DRC, LVS, router, grid | clean | 0 beyond stock (127,597 stock-rule markers), LVS clean, 0, pass | release 1.1 |
+| top sign-off | SIGNOFF PASS | OPEN, 29 passed: open only on ir ('tool:' row) | release 1.1 |
+| top setup WNS, func, SS / TT / FF | no violation | +8.0 / +295.0 / +370.9 ps, TNS 0 | release 1.1 |
+| top hold WNS, func, SS / TT / FF | no violation | +19.4 / +13.5 / +5.7 ps, TNS 0 | release 1.1 |
+| top shift setup / hold WNS | no violation | +880.9 (SS) / +5.7 (FF) ps; reset removal +8.4 ps (FF) | release 1.1 |
+| top slew, capacitance | within Liberty, 320 ps at the slices' pins | 0 pins over at every corner (worst 280.6 ps at SS, 290.5 ps at FF); capacitance within | release 1.1 |
+| top register clock at SS | skew at most 50 ps (aim) | 691.1 ps mean, skew 100.5 ps (sign-off 99.4 ps), port skew 32.8 ps (clk, func); register clock slew 43.8 ps at TT; 0 of 9,557 clock-network pins over 60 ps at TT (worst 59.2 ps) | release 1.1, `make clock-report` |
+| top DRC, LVS, router, grid | clean | 0 beyond stock (127,883 stock-rule markers), LVS clean, 0, pass | release 1.1 |
 | top IR drop | at most 2.0% (top's share of 3%) | sign-off 2.90% (VDD) / 3.79% (VSS) at the slices' pin middles ('tool:' row); own check 1.92% / 1.52% at the slices' landings | release 1.1, `make ir-landings` |
 | top power, workload at TT | | 308.8 mW | release 1.1 |
 | top utilization | | 77.1% with slices | release 1.1 |
-| flat timing across both levels | no violation | setup SS +13.2 ps (func), +880.7 ps (shift); hold SS +6.5 ps, FF +0.5 ps (func and shift) | release 1.1, `make flat-timing` |
+| flat timing across both levels | no violation | setup SS +8.0 ps (func), +880.9 ps (shift); hold SS +8.5 ps, FF +0.1 ps (func and shift) | release 1.1, `make flat-timing` |
 | scan shift through every chain | passes | slice 4 chains, 1,364 shifts; top 20 chains, 2,931 shifts; both pass | `make scan-shift` |
 
 ## Status
@@ -97,12 +95,14 @@ Closed at this commit:
   stage, clock drivers sized and long nets buffered on the global routes
   (trunks held to 52 ps at SS, leaves to 60 ps), one ECO round, and a
   threshold swap on the ECO's routes for the last slew and setup misses
-  (`7_1_vt`); in release 1.1, timing (setup and hold at every corner, in
-  both modes), clocks, function, equivalence, gate-level simulation,
-  crossings, power, DRC, LVS, routing, grid, sdc, levels, record and the
-  outline goals pass;
+  (`7_1_vt`), which splits and routes again a net that no faster flavour
+  brings within its slew limit; in release 1.1, timing (setup and hold at
+  every corner, in both modes), electrical (slew and capacitance, the
+  slices' pins included), clocks, function, equivalence, gate-level
+  simulation, crossings, power, DRC, LVS, routing, grid, sdc, levels,
+  record and the outline goals pass;
 - every pin of the top's clock network within 60 ps at TT (`make
-  clock-report`): 0 of 9,557 over, the worst 58.4 ps;
+  clock-report`): 0 of 9,557 over, the worst 59.2 ps;
 - a slew limit of 320 ps at the slices' pins
   (`constraints/saury_top_limits.sdc`), which the slices' timing models
   do not carry: read from placement on, by sign-off and by the hand-off's
@@ -111,13 +111,13 @@ Closed at this commit:
   (`make top-rc-correlation`), and its wire RC fitted from that by net
   class (the plan, "Wire RC on the global routes"); hold lands within
   6.6 ps of the extraction at FF in release 1.1, where it was 36 ps off;
-- the ECO routes only the nets of new, resized or moved cells; a stop on
-  DRT-1231 makes the next attempt route the stuck pins' nets as well, from
-  the database written before routing. The cause of the stop is found
-  (runs/18): a pin whose M2 strip reaches 5 nm past the edge of one of
-  the router's first-iteration workers. After release 1.1 the first
-  attempt also routes the nets of such pins again (not yet in a release
-  run);
+- the ECO routes again only the nets of new, resized or moved cells, and
+  the nets of pins whose M2 strip reaches 5 nm or less past the edge of
+  one of the router's first-iteration workers, the cause of every
+  DRT-1231 stop recorded (runs/18). In release 1.1 it routed 656 changed
+  nets and 61 such nets, 717 of 39,376, in one attempt, and kept every
+  other wire. A stop on DRT-1231 would make the next attempt route the
+  stuck pins' nets as well;
 - the top's constraints add the slices' own margins that the views leave
   out, and flat timing joins both levels' parasitics at the slice pins;
 - `make signoff` from an empty build folder, with the hand-off views
@@ -128,38 +128,32 @@ Closed at this commit:
 
 Open:
 
-- the top's slew: 15 pins over 320 ps at SS, 17 at TT and 28 at FF
-  (worst 345.5 ps), all loads of `net20166`. The ECO's `repair_design`
-  put a BUFx16f beside the driver of a 62-load net and timed its new net
-  without wires (31 ps); routed through the north strip it reads 358 ps
-  on the flow's extraction, and the threshold swap has no faster buffer.
-  The ECO times no net that it makes on any wire. Release 1.1's first run
-  had no pin over. After this run the threshold swap splits such a net
-  and routes only its nets again: on this run's `7_eco`, no pin over, and
-  sign-off's electrical, slack and routing checks pass (runs/18); it has
-  not run in a release build;
 - IR drop, a 'tool:' row in `signoff/pending`, unchanged with signoff
   1.6d on `7_1_vt`: sign-off draws each slice's power at the middle of its
   M5 supply pins, so the drop along the slice's own straps counts as the
   top's (2.90% / 3.79%), while the layout feeds those straps every 8 um;
   `make ir-landings` stands in and passes (1.92% / 1.52% at the landings);
-- the register skew aimed at 50 ps is 101.6 ps at SS (89.2 ps in release
-  1.1's first run, 73.5 ps in release 1.0). The tree with repeaters and
-  short spans is about 300 ps longer than release 1.0's, and its routed
-  branches spread further apart than the balance on the estimate put
-  them;
+- the register skew aimed at 50 ps is 100.5 ps at SS (sign-off 99.4 ps;
+  89.2 ps in release 1.1's first run, 73.5 ps in release 1.0). The tree
+  with repeaters and short spans is about 300 ps longer than release
+  1.0's, and its routed branches spread further apart than the balance on
+  the estimate put them;
 - the global route estimate against the extraction misses the 10 ps aimed
-  at for setup at SS: 55.1 ps off, on the crossbar queue heads, whose
-  routed data is 50 to 58 ps slower. The best of the tries was 46.5 ps,
-  in runs/16;
-- the ECO routed the 641 nets that it changed plus 1 net at a pin where
-  the router stopped on DRT-1231, in two attempts;
-- margins: hold at FF +6.4 ps, +0.5 ps in flat timing (+4.1 ps in release
-  1.1's first run); reset removal at FF +7.1 ps (+21.6 ps);
-- `make signoff` gave different figures from the same flow on two
-  machines: commit 9cb9270, whose flow is that of release 1.1's first run,
-  gave an ECO of 811 nets and a worst clock-network pin of 71.5 ps on the
-  machine of runs/18, against 721 nets and 66.0 ps on that of runs/17;
+  at for setup at SS: 75.5 ps off, on the crossbar queue heads for slice
+  0, whose routed data is 58 to 77 ps slower, and one AR output register
+  (100 ps). The best of the tries was 46.5 ps, in runs/16;
+- the ECO times the nets that it makes without wires: routed, they took
+  30 ps of setup at SS back, and one net reached 345 ps of slew, which
+  the threshold swap then split and routed again;
+- margins: setup at SS +8.0 ps; hold at FF +5.7 ps, and +0.1 ps in flat
+  timing (+4.1 ps in release 1.1's first run); reset removal at FF +8.4
+  ps (+21.6 ps); the worst clock-network pin 59.2 ps at TT against 60 ps;
+- `make signoff` gives different figures from one run of a commit to
+  the next, on one machine as on two: the top's tree stage ordered the
+  clock pins by their handles' strings, which hold memory addresses, so
+  the repeaters it adds came in another order and under other names, and
+  every later stage differed (runs/19). This README's figures come from
+  one run;
 - the scripted ECO stage of the slice is not needed at this commit and was
   not run on this build.
 
