@@ -267,6 +267,39 @@ where this run and the 31df4d5 run part. The differences between runs
 and machines recorded in "Release 1.1, second run" were not traced to
 their first place, since those builds were not kept.
 
+After the release run: clock pins by name
+-----------------------------------------
+
+The clock-slew repair now orders the clock pins by their full names
+(``flow/top/clock_slew.tcl``). Trials on this build, each stage run by
+hand with the make recipe's environment and thread count (12), outputs
+outside the build folder:
+
+=============================================  ==========================================
+stage, from this run's input                   outputs (``md5sum``)
+=============================================  ==========================================
+tree, from ``3_place``, twice                  the same ``4_cts.odb`` both times
+shift hold, global route, global route         the same ``4_1_shift``, ``5_1_grt`` and
+repair, twice, from those trees                ``5_2_repair`` databases both times
+ECO (first attempt), twice, from ``6_final``   the same ``7_eco.odb``, ``7_eco.v`` and
+                                               ``7_eco.def`` both times, and the same as
+                                               this run's
+detailed route, from ``5_2_repair``            the same ``5_route.odb`` as this run's
+final, from ``5_route``                        the same ``6_final.odb`` as this run's; its
+                                               SPEF differs only in the ``*DATE`` line
+threshold swap with its split, from ``7_eco``  the same ``7_1_vt.odb`` and ``7_1_vt.def``
+                                               as this run's
+=============================================  ==========================================
+
+The repaired global routes read the same worst slacks as this run's
+(setup at SS +11.0 ps, hold at FF +5.3 ps): here the new order renamed
+the repeaters and changed the databases, not those figures. The ECO uses
+the same repair, which had nothing to resize in this run, so its output
+with the new order is this run's (above). A whole ``make signoff`` has
+not been run twice on the new order, and no release run has used it:
+from its commit on, the tree's databases differ from release 1.1's, and
+whether the later stages then give release 1.1's figures was not run.
+
 Against release 1.0
 -------------------
 

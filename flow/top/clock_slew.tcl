@@ -22,7 +22,13 @@ proc clock_pins {} {
       }
     }
   }
-  return [lsort -unique $pins]
+  # By name: the handles' own strings hold addresses, and an order by them changed from one run to
+  # the next, and with it the names and the order of the repeaters and of every later stage.
+  set named {}
+  foreach pin $pins {
+    dict set named [get_full_name $pin] $pin
+  }
+  return [lmap name [lsort [dict keys $named]] {dict get $named $name}]
 }
 
 # TRUNK_LIMIT, where given, holds the pins of nets that reach no register or slice (reaches_leaf).

@@ -148,12 +148,17 @@ Open:
 - margins: setup at SS +8.0 ps; hold at FF +5.7 ps, and +0.1 ps in flat
   timing (+4.1 ps in release 1.1's first run); reset removal at FF +8.4
   ps (+21.6 ps); the worst clock-network pin 59.2 ps at TT against 60 ps;
-- `make signoff` gives different figures from one run of a commit to
-  the next, on one machine as on two: the top's tree stage ordered the
-  clock pins by their handles' strings, which hold memory addresses, so
-  the repeaters it adds came in another order and under other names, and
-  every later stage differed (runs/19). This README's figures come from
-  one run;
+- repeatable runs: release 1.1's run and the one before it of the same
+  flow parted in the top's tree stage, which ordered the clock pins by
+  their handles' strings (memory addresses), so that its repeaters came
+  in another order and under other names and every later stage differed.
+  After release 1.1 the order is by name: the tree, the global route
+  stages and the ECO, each run twice from the release run's inputs, gave
+  the same databases both times, and detailed route, final, ECO and
+  threshold swap, run again from the release run's inputs, gave its own
+  databases byte for byte (runs/19). A whole `make signoff` has not been
+  run twice on it, and with it the tree's databases differ from release
+  1.1's, whose figures this README gives;
 - the scripted ECO stage of the slice is not needed at this commit and was
   not run on this build.
 
