@@ -55,6 +55,7 @@ module saury_ahb_slave (
   logic        early_start;
   logic [1:0]  early_taken;
   logic        ready_next;
+  logic        resp_next;
 
   saury_sync u_acknowledge_sync (
     .clk(hclk),
@@ -130,9 +131,32 @@ module saury_ahb_slave (
     end
   end
 
-  always_ff @(posedge hclk) begin
+  // HRESP is 1 from the decode of a failed access to the end of its ERROR
+  // response.
+  always_comb begin
+    resp_next = cfg_hresp;
+    case (state)
+      IDLE, ERROR_LAST: resp_next = 1'b0;
+      DECODE: if (address_size != 3'd2 || !core_live_seen) resp_next = 1'b1;
+      WAIT, CROSS: if (!core_live_seen) resp_next = 1'b1;
+      ERROR_FIRST: ;
+      default: resp_next = 1'b0;
+    endcase
+  end
+
+  // The synchronized reset clears the HRESP flop asynchronously, so that it
+  // is 0 as soon as hresetn falls and cannot go metastable then; the release
+  // is timed as recovery.
+  always_ff @(posedge hclk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_hresp <= 1'b0;
+    end else begin
+      cfg_hresp <= resp_next;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (!rst_n) begin
       cfg_hrdata <= 32'd0;
       request <= 1'b0;
       if (early_start || early_taken != 2'b00) begin
@@ -144,7 +168,6 @@ module saury_ahb_slave (
       cfg_hrdata <= 32'd0;
       case (state)
         IDLE, ERROR_LAST: begin
-          cfg_hresp <= 1'b0;
           if (start) begin
             state <= DECODE;
           end else begin
@@ -154,7 +177,6 @@ module saury_ahb_slave (
         DECODE: begin
           if (address_size != 3'd2 || !core_live_seen) begin
             state <= ERROR_FIRST;
-            cfg_hresp <= 1'b1;
           end else begin
             state <= WAIT;
           end
@@ -162,7 +184,6 @@ module saury_ahb_slave (
         WAIT: begin
           if (!core_live_seen) begin
             state <= ERROR_FIRST;
-            cfg_hresp <= 1'b1;
           end else if (crossing_idle) begin
             state <= CROSS;
             request <= 1'b1;
@@ -171,7 +192,6 @@ module saury_ahb_slave (
         CROSS: begin
           if (!core_live_seen) begin
             state <= ERROR_FIRST;
-            cfg_hresp <= 1'b1;
             request <= 1'b0;
           end else if (acknowledge_seen) begin
             state <= IDLE;
@@ -184,7 +204,6 @@ module saury_ahb_slave (
         end
         default: begin
           state <= IDLE;
-          cfg_hresp <= 1'b0;
         end
       endcase
     end

@@ -116,13 +116,22 @@ module saury_ar_merge (
   assign out_valid_next = out_free ? (spare_valid || issue) : 1'b1;
   assign spare_valid_next = out_free ? (spare_valid && issue) : (spare_valid || issue);
 
-  always_ff @(posedge clk) begin
+  // The pin's valid is cleared asynchronously, so that it is 0 as soon as the
+  // reset falls and cannot go metastable then; the release is timed as
+  // recovery.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       m_arvalid <= 1'b0;
+    end else begin
+      m_arvalid <= out_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       spare_valid <= 1'b0;
       space <= 1'b0;
     end else begin
-      m_arvalid <= out_valid_next;
       spare_valid <= spare_valid_next;
       space <= !(out_valid_next && spare_valid_next);
     end

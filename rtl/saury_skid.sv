@@ -70,11 +70,28 @@ module saury_skid #(
 
   // With one entry queued, ready may rise only if it was low this cycle,
   // because then nothing can arrive in the next one.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      in_ready <= 1'b0;
-    end else begin
-      in_ready <= count_next == 2'd0 || (count_next == 2'd1 && !in_ready);
+  logic ready_next;
+
+  assign ready_next = count_next == 2'd0 || (count_next == 2'd1 && !in_ready);
+
+  // A pin's ready is cleared asynchronously, so that it is 0 as soon as the
+  // reset falls and cannot go metastable then; the reset's release is timed
+  // as recovery. On the slice boundary the sender is in reset with us.
+  if (PORT_REGISTER) begin : g_pin_ready
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        in_ready <= 1'b0;
+      end else begin
+        in_ready <= ready_next;
+      end
+    end
+  end else begin : g_wire_ready
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        in_ready <= 1'b0;
+      end else begin
+        in_ready <= ready_next;
+      end
     end
   end
 
