@@ -29,6 +29,10 @@ was timed with 35 ps of setup and 8 ps of hold uncertainty on both clocks. A
 chip clock with more jitter than that takes the difference from the port
 budgets below.
 
+Outside reset, ``hclk`` may stop between transfers and ``clk`` at any time.
+An AHB-Lite access that waits while ``clk`` is stopped completes once
+``clk`` runs again.
+
 The block's clock trees start at its pins. Each slice has its own tree, and
 the top's tree delays its strip registers by the slices' insertion delay so
 that paths between the levels see little skew. The port budgets count from

@@ -11,7 +11,10 @@ pipeline, memories, floorplan and budgets are in the Saury-MW plan.
 
 Every port of the core domain is sampled and driven on the rising edge of
 ``clk`` (850 MHz). The AHB-Lite port is on ``hclk`` (400 MHz, asynchronous
-to ``clk``). In functional mode ``scan_en`` and ``test_mode`` are 0.
+to ``clk``). In functional mode ``scan_en`` and ``test_mode`` are 0. The
+figures and rules of this page hold at the nominal clocks (``clk`` 850 MHz,
+``hclk`` 400 MHz). Other functional frequencies are outside this
+specification.
 
 Ports of saury_top
 ------------------
@@ -275,11 +278,14 @@ after row ``height_tiles - 1``. On a surface narrower than 8 tiles a row can
 hold no own tile, and the walk passes over it. A restart drops what is left
 of the previous walk.
 
-A walker lookup that hits does nothing. One that misses (and matches no
-fetch in flight) allocates an entry and issues a header fetch, counted as a
-prefetch, unless the walker's entries and lookups in flight already number
-MISS_ENTRIES - 4 (4). It then waits for one to free. A walker lookup is
-never dropped or counted as a drop. A walker fetch carries no request, and
+A walker lookup enters decode only while the walker's entries and lookups
+in flight number fewer than MISS_ENTRIES - 4 (4) and the slice's free
+entries exceed its lookups in flight (see Ports of saury_slice) by at least
+two, so with ``req_ready`` at 1 three entries stay free for demand requests.
+Otherwise it waits. A walker lookup that hits does nothing. One that misses
+(and matches no fetch in flight) allocates an entry and issues a header
+fetch, counted as a prefetch. A walker lookup is never dropped or counted as
+a drop. A walker fetch carries no request, and
 its fill only installs the header, unless a demand request has joined it
 (see A hit on an in-flight miss).
 
@@ -291,6 +297,10 @@ tiles start at x = 6 ^ 4 = 2.
 Which tiles the walker reaches depends on idle cycles, so a testbench can
 only check that every prefetch address is one of the D own tiles after some
 earlier demand request of that slice.
+
+A walk uses its surface's descriptor as it stands at each step, so after a
+commit it may go on with the new one, or combine the old width's next tile
+with the new address. Only prefetches are affected.
 
 AHB-Lite registers
 ------------------
@@ -328,8 +338,10 @@ walker restart.
 
 Writing 1 to CONTROL.INVALIDATE clears every slice's header cache. Each
 slice takes at least 128 cycles for it and takes no request meanwhile.
-INVALIDATE reads 1 for 136 ``clk`` cycles from the write, by which time
-every slice has finished. A write of 1 while it reads 1 has no further
+INVALIDATE reads 1 for 136 ``clk`` cycles after the write, by which time
+every slice has finished. They are counted in the core domain, from the
+``clk`` edge that performs the write, which lies in the write's data phase,
+to the one that samples the read, in the read's data phase. A write of 1 while it reads 1 has no further
 effect, and a write of 0 does nothing.
 
 The counters count the events of all eight slices and the fill errors found
@@ -351,9 +363,9 @@ Access rules:
   the two-cycle ERROR response, and has no effect.
 * Every supported access crosses to ``clk`` and back, with
   ``cfg_hreadyout`` low until it is done. With the core domain running and
-  out of reset, an access completes within 16 ``hclk`` cycles. At the
-  nominal clocks an access alone takes 7 ``hclk`` cycles and one that
-  directly follows another takes 8.
+  out of reset, an access completes within 16 ``hclk`` cycles. An access
+  alone has at most 7 data-phase cycles, the completion cycle included, and
+  one that directly follows another at most 8.
 * Unmapped offsets read 0 and ignore writes, with an OKAY response.
 * Accesses during a core reset end with ERROR (see Reset).
 * ``cfg_hrdata`` is 0 in every cycle except the completion cycle of a read.
@@ -381,7 +393,9 @@ evt_fill_error    COUNT_FILL_ERROR  fill error found in the slice (the top adds 
 evt_empty         COUNT_EMPTY       request with zero compressed bytes, from a hit or a replay
 ================  ================  =============================================================
 
-Requests dropped at decode are neither hits nor misses. Once the block is
+Requests dropped at decode are neither hits nor misses. A drop at the
+replay head shows on ``evt_replay`` and ``evt_drop`` in the same cycle. Once
+the block is
 idle, with A requests taken at the ports and B payload bursts issued, the
 counters satisfy::
 
@@ -481,7 +495,9 @@ so are bits 68:4 of ``cfg_data`` with target 16. The top builds ARID as
 ``{ar_fetch, slice in half, ar_entry}`` and routes a fill to the slice named
 by ``fill*_id[6:5]``. A slice takes at most one request, one fill and one
 configuration write per
-cycle, and issues at most one AR per cycle.
+cycle, and issues at most one AR per cycle. A request taken at a later edge
+than a ``cfg_valid`` write uses the written descriptor or prefetch distance.
+One taken at or before that edge may use either.
 
 The lookups in flight of a slice are the requests in its input register
 and skid queue, its decode register, its stage-5 lookup and the two ready
@@ -498,8 +514,8 @@ for any other entry, including one whose fetch is still waiting for the AR
 port, counts as a fill error and changes nothing.
 
 ``req_ready``, ``fill_ready``, ``ar_valid`` and every ``evt_*`` are 0 after
-every edge at which the slice's ``rst_n`` is 0. ``fill_ready`` is 1 from the
-edge after the first one at which ``rst_n`` is 1. The slice then clears its
+every edge at which the slice's ``rst_n`` is 0. ``fill_ready`` is 1 after
+every edge from the second one at which ``rst_n`` is 1. The slice then clears its
 cache for at least 128 cycles, because the tag macros power up with random contents,
 and raises ``req_ready`` after that. Every descriptor copy is disabled and
 the prefetch distance is 0 until the top writes them.
@@ -564,7 +580,7 @@ Fabric reset (``hresetn``) alone:
   rises, edges 1, 2 and 3 included, and is served normally. A transfer
   sampled while the synchronized reset is still low waits with
   ``cfg_hreadyout`` low until that reset has ended and the crossing is idle,
-  and then completes.
+  and then completes, within 20 ``hclk`` cycles of its address phase.
 
 Control outputs (ready, ``m*_arvalid``, ``cfg_hreadyout``, ``cfg_hresp``)
 are never unknown from the first edge of their domain's reset on. Payload
@@ -599,10 +615,11 @@ A hit against a replay
    many hits follow. Traffic that only hits is never slowed by this.
 
 One busy slice
-   A port whose crossbar queue at a slice is full takes no further request,
-   whatever slice that request is for. A slice that holds ``req_ready`` low
-   therefore also stalls, after two requests, the requests of each port to
-   every other slice.
+   A port whose crossbar queue at a slice is full stops at its next request
+   for that slice, which waits in the port's two-entry input buffer with one
+   more request taken behind it. A slice that holds ``req_ready`` low
+   therefore stalls each port's requests to every other slice after at most
+   four requests for it.
 
 A fill against a lookup of the same set
    The install of a filled header and a lookup of the same set see the set
@@ -611,7 +628,10 @@ A fill against a lookup of the same set
    gives exactly one burst and no second fetch. A lookup for the header
    being evicted either hits the old header (and its burst uses the old
    header) or misses and fetches it again. A burst never combines one
-   header's tag with another's data.
+   header's tag with another's data. Installs run one at a time, lowest
+   entry first, three cycles each, so a fill's install has no fixed bound.
+   Until it, a lookup of that header counts a miss and waits on its entry,
+   with no second fetch.
 
 An install against the walker
    Installs take precedence over walker lookups, which wait. A walker lookup
@@ -686,7 +706,9 @@ An error fill for an entry in flight installs nothing, and its fetch no
 longer matches lookups. Requests waiting on it are dropped as they reach the
 replay head (each counts a replay and a drop). A request taken at a port 8
 or more cycles after the edge at which the error fill is taken looks the
-header up again and, if it misses, fetches it again. A request taken earlier
+header up again and, if it misses, fetches it again. At the slice boundary
+the same 8 cycles are counted from the edge at which the slice takes the
+error fill to the one at which it takes the request. A request taken earlier
 is either dropped or served normally, depending on whether its lookup comes
 before or after the entry is marked failed. A walker fetch is treated the
 same way. If no request has joined it, its error only counts.

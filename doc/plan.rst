@@ -143,9 +143,11 @@ register, which drives the slice's ``req_valid``, in a cycle in which the
 slice shows ready. Each slice therefore takes at most one request a cycle,
 and two requests a cycle need two slices.
 
-Order is kept only per port and slice. A port whose queue at the target
-slice is full takes no request, so one busy slice also holds up that port's
-requests to every other slice until its queue drains.
+Order is kept only per port and slice. A port whose crossbar queue at a
+slice is full stops at its next request for that slice, which waits in the
+port's two-entry input buffer with one more request taken behind it. One
+busy slice therefore holds up that port's requests to every other slice,
+after at most four requests for it, until its queue drains.
 
 Master 0 serves slices 0, 1, 4 and 5, master 1 serves 2, 3, 6 and 7. Each
 AR merge sits in the south strip below its half. The slice's AR wires go
