@@ -73,7 +73,7 @@
       "+test=fill_errors",
       "+test=illegal",
       "+test=commit_traffic",
-      "+test=core_reset",
+      "+test=core_reset,core_reset_fall",
       "+test=fabric_reset",
       "+test=registers",
       "+test=full_tracker",

@@ -187,6 +187,8 @@ module saury_tb;
   // test selection
   initial begin
     string test_name;
+    string test_list [$];
+    int start;
     int seed;
     seed = 1;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -196,20 +198,31 @@ module saury_tb;
     if (random_state == 0) random_state = 64'h1;
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
     bench::power_on_reset();
-    case (test_name)
-      "workload": bench::test_workload();
-      "miss_replay": bench::test_miss_replay();
-      "backpressure": bench::test_backpressure();
-      "fill_errors": bench::test_fill_errors();
-      "illegal": bench::test_illegal();
-      "commit_traffic": bench::test_commit_traffic();
-      "core_reset": bench::test_core_reset();
-      "fabric_reset": bench::test_fabric_reset();
-      "registers": bench::test_registers();
-      "full_tracker": bench::test_full_tracker();
-      "reference": bench::test_reference();
-      default: bench::fail($sformatf("unknown test %s", test_name));
-    endcase
+
+    // Sign-off allows twelve runs, so several tests may share one, as +test=first,second.
+    // They follow a single power-on reset in turn.
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        test_list.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    foreach (test_list[n])
+      case (test_list[n])
+        "workload": bench::test_workload();
+        "miss_replay": bench::test_miss_replay();
+        "backpressure": bench::test_backpressure();
+        "fill_errors": bench::test_fill_errors();
+        "illegal": bench::test_illegal();
+        "commit_traffic": bench::test_commit_traffic();
+        "core_reset": bench::test_core_reset();
+        "core_reset_fall": bench::test_core_reset_fall();
+        "fabric_reset": bench::test_fabric_reset();
+        "registers": bench::test_registers();
+        "full_tracker": bench::test_full_tracker();
+        "reference": bench::test_reference();
+        default: bench::fail($sformatf("unknown test %s", test_list[n]));
+      endcase
     bench::finish_bench();
   end
 

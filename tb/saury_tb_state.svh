@@ -267,6 +267,12 @@ localparam int CORE_SETTLE_EDGES = 17;
 localparam int SHORT_RESET_END_EDGES = 10;
 localparam int AHB_WAIT_LIMIT = 16;
 
+// core reset falls across a clk cycle
+localparam int FALL_TRIALS = 18;
+localparam int FALL_HOLD_CYCLES = 40;
+localparam int FALL_REQUESTS = 128;
+localparam int FALL_AR_HOLD_CYCLES = 24;
+
 // edge at which the last transfer was sampled, counted from the rise of hresetn and of rst_n
 int ahb_fabric_edge = 0;
 int ahb_core_edge = 0;

@@ -1568,6 +1568,164 @@ static task short_core_resets();
   check_counters("after short core resets");
 endtask
 
+// ports that must not take a transfer in reset
+static function int check_ports_in_reset(int trial, int offset_ps, int edge_number);
+  string names [6];
+  string partners [6];
+  logic [5:0] values;
+  logic [5:0] others;
+  string found;
+  string where;
+  names = '{"req0_ready", "req1_ready", "fill0_ready", "fill1_ready", "m0_arvalid", "m1_arvalid"};
+  partners = '{"req0_valid", "req1_valid", "fill0_valid", "fill1_valid", "m0_arready", "m1_arready"};
+  values = {ar_valid[1], ar_valid[0], fill_ready[1], fill_ready[0], req_ready[1], req_ready[0]};
+  others = {ar_ready[1], ar_ready[0], fill_valid[1], fill_valid[0], req_valid[1], req_valid[0]};
+  found = "";
+  for (int i = 0; i < 6; i++)
+    if (values[i] !== 1'b0) begin
+      if (found != "") found = {found, ", "};
+      found = {found, $sformatf("%s %b", names[i], values[i])};
+      if (others[i] === 1'b1) found = {found, $sformatf(" with %s 1 (handshake)", partners[i])};
+    end
+  where = edge_number == 1 ? "the first clk edge" : $sformatf("clk edge %0d", edge_number);
+  if (found != "")
+    fail($sformatf("trial %0d, rst_n fell %0d ps after a clk edge: %s at %s after the fall", trial, offset_ps, found,
+                   where));
+  return 6;
+endfunction
+
+// The core reset falls at points spread over one clk cycle while both request ports and
+// both fill ports offer a transfer, and in every third trial while a header fetch waits
+// on each AR master with arready low. No port may show ready or arvalid at any edge of
+// the reset, the first one after the fall included.
+static task test_core_reset_fall();
+  int first_samples;
+  int later_samples;
+  int valid_samples;
+  int pending_trials;
+  int inflight_falls;
+  int period_ps;
+  watchdog_cycles = cycle + 30000;
+  ar_ready_pattern = READY_RANDOM;
+  ar_ready_percent = 100;
+  fill_delay_minimum = 2;
+  fill_delay_maximum = 12;
+  fill_hold_all = 0;
+  fill_stall_percent = 0;
+  fill_valid_pattern = 8'hff;
+  expected_hits = -1;
+  expected_misses = -1;
+  expected_prefetches = -1;
+  fetches_equal_lookups = 0;
+  first_samples = 0;
+  later_samples = 0;
+  valid_samples = 0;
+  pending_trials = 0;
+  inflight_falls = 0;
+  period_ps = int'(period_ns * 1000.0);
+
+  for (int trial = 0; trial < FALL_TRIALS; trial++) begin
+    int offset_ps;
+    int waited;
+    bit pending;
+    string note;
+    logic [1:0] valid_before;
+    offset_ps = 200 + trial * (period_ps - 400) / (FALL_TRIALS - 1);
+    pending = trial % 3 == 2;
+
+    // surface and requests
+    commit_descriptor(SURFACE_PLAIN, make_descriptor(36'h0_0000_0000, 64, 64));
+    write_prefetch(0);
+    if (pending) ar_ready_percent = 0;
+    for (int k = 0; k < FALL_REQUESTS; k++)
+      for (int port = 0; port < 2; port++)
+        send(port, tile_request(SURFACE_PLAIN, random_below(64), random_below(64)));
+
+    waited = 0;
+    if (pending) begin
+      // The cache is empty after a reset, so the first AR of each master is a header fetch
+      while (ar_valid != 2'b11) begin
+        @(posedge clk);
+        waited++;
+        if (waited > 1500) begin
+          fail($sformatf("trial %0d: no AR waiting on both masters with arready low", trial));
+          finish_bench();
+        end
+      end
+      wait_cycles(FALL_AR_HOLD_CYCLES);
+    end else begin
+      while (burst_total < 16) begin
+        @(posedge clk);
+        waited++;
+        if (waited > 1500) begin
+          fail($sformatf("trial %0d: %0d bursts before the core reset, expected traffic", trial, burst_total));
+          finish_bench();
+        end
+      end
+      wait_cycles(random_below(16));
+    end
+
+    // Beats with fill_id bit 7 clear answer no fetch and are taken at once, so a queue of
+    // them keeps fill valid high on both ports through the fall.
+    for (int master = 0; master < 2; master++)
+      for (int k = 0; k < 8; k++)
+        inject_fill(master, {3'b000, 5'(k)}, {random32(), random32(), random32(), random32()}, 2'b00, 0);
+    wait_cycles(4);
+
+    // the fall
+    @(posedge clk);
+    #(offset_ps / 1000.0);
+    if (pending) begin
+      pending_trials++;
+      for (int master = 0; master < 2; master++)
+        if (!ar_valid[master] || ar_ready[master] || !ar_id[master][7] || !ar_waiting[master])
+          fail($sformatf("trial %0d: m%0d arvalid %b arready %b ARID %h as the core reset fell, expected a waiting header fetch",
+                         trial, master, ar_valid[master], ar_ready[master], ar_id[master]));
+    end
+    valid_before = ar_valid;
+    if (valid_before != 2'b00) inflight_falls++;
+    rst_n_level = 0;
+    core_reset_fall = $realtime;
+    scoreboard_core_reset();
+    register_model_reset();
+
+    // every edge of the reset, the first one included
+    for (int edge_number = 1; edge_number <= FALL_HOLD_CYCLES; edge_number++) begin
+      @(posedge clk);
+      if (edge_number == 1) begin
+        if (req_valid != 2'b11 || fill_valid != 2'b11)
+          fail($sformatf("trial %0d: req_valid %b fill_valid %b at the first clk edge after the fall, expected 11 and 11",
+                         trial, req_valid, fill_valid));
+        valid_samples += 4;
+        first_samples += check_ports_in_reset(trial, offset_ps, edge_number);
+      end else begin
+        later_samples += check_ports_in_reset(trial, offset_ps, edge_number);
+      end
+    end
+    note = pending ? ", header fetches waiting" : "";
+    $display("trial %0d: rst_n fell %0d ps after a clk edge, %0d ps before the next; arvalid %b before the fall%s", trial,
+             offset_ps, period_ps - offset_ps, valid_before, note);
+
+    ar_ready_percent = 100;
+    core_reset_release();
+    wait_request_ready();
+    wait_core_settled();
+  end
+  $display("core reset falls: %0d trials, %0d with header fetches waiting and %0d with arvalid high at the fall",
+           FALL_TRIALS, pending_trials, inflight_falls);
+  $display("core reset falls: %0d ready and arvalid samples at the first edge, %0d later in the reset, %0d valid samples",
+           first_samples, later_samples, valid_samples);
+
+  // back to normal traffic
+  commit_descriptor(SURFACE_PLAIN, make_descriptor(36'h0_0000_0000, 64, 64));
+  for (int k = 0; k < 64; k++)
+    for (int port = 0; port < 2; port++)
+      send(port, tile_request(SURFACE_PLAIN, random_below(64), random_below(64)), random_below(3));
+  wait_sent();
+  check_counters("after the core reset falls");
+  check_register_model("after the core reset falls");
+endtask
+
 // fabric reset alone in mid-traffic, with a commit in flight
 static task test_fabric_reset();
   logic [31:0] data;
