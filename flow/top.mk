@@ -207,6 +207,18 @@ TOP_FINAL ?= $(TOP)/7_1_vt
 .PHONY: top-eco
 top-eco: $(TOP_FINAL).odb $(TOP_FINAL).gds
 
+# Lead that a reset's fall needs before an edge for the cleared pins to read 0 there, on the
+# database that sign-off reads
+TOP_RESET_FALL_REPORTS := $(foreach corner,ss tt ff,$(TOP)/reports/reset_fall_$(corner).txt)
+
+$(TOP)/reports/reset_fall_%.txt: $(TOP_FINAL).odb $(TOP_FINAL).spef scripts/reset_fall.tcl $(TOP_FUNC_SDC)
+	$(TOP_ENV) CORNER=$* SDC=$(TOP_FUNC_SDC) ODB_IN=$(TOP_FINAL).odb SPEF=$(TOP_FINAL).spef \
+	REPORT=$@ $(TOP_OPENROAD) -log $(TOP)/logs/reset_fall_$*.log scripts/reset_fall.tcl > /dev/null
+	cat $@
+
+.PHONY: top-reset-fall
+top-reset-fall: $(TOP_RESET_FALL_REPORTS)
+
 # Supply feed points for the IR check (committed as signoff/saury_top.sources.toml), on the M9
 # straps of the finished grid
 .PHONY: ir-sources

@@ -219,6 +219,8 @@ check-cases:
 	  > $(CASES)/place_supply_open_db.log 2>&1
 	$(call expect_failure,place_supply_open,THREADS=2 MODE=func ODB_IN=$(CASES)/place_supply_open.odb \
 	  $(CHECK_OPENROAD) flow/slice/check_place.tcl,FAIL supply: .*/VDD is not on a POWER net)
+	$(call expect_failure,reset_fall_tied,$(TOP_ENV) CORNER=ss SDC=tests/cases/reset_fall_tied.sdc ODB_IN=$(TOP_FINAL).odb \
+	  SPEF=$(TOP_FINAL).spef REPORT=$(CASES)/reset_fall_tied.txt $(CHECK_OPENROAD) scripts/reset_fall.tcl,no path from the fall of rst_n)
 	echo "check-cases: every check failed on its bad input"
 
 # Pictures of the routed top, its signal routing and its clock trees, from
