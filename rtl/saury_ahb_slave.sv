@@ -9,7 +9,6 @@ module saury_ahb_slave (
   input  logic        hclk,
   input  logic        raw_rst_n,
   input  logic        rst_n,
-  input  logic        pin_rst_n,
 
   // AHB-Lite
   input  logic        cfg_hsel,
@@ -145,11 +144,11 @@ module saury_ahb_slave (
     endcase
   end
 
-  // The HRESP flop is cleared asynchronously, so that it is 0 as soon as
-  // hresetn falls and cannot go metastable then. Its release is timed as
-  // recovery.
-  always_ff @(posedge hclk or negedge pin_rst_n) begin
-    if (!pin_rst_n) begin
+  // The synchronized reset clears the HRESP flop asynchronously, so that it
+  // is 0 as soon as hresetn falls and cannot go metastable then; the release
+  // is timed as recovery.
+  always_ff @(posedge hclk or negedge rst_n) begin
+    if (!rst_n) begin
       cfg_hresp <= 1'b0;
     end else begin
       cfg_hresp <= resp_next;

@@ -7,7 +7,6 @@
 module saury_ar_merge (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             pin_rst_n,
   input  logic             scan_en,
 
   // slices of this half, by position in the half
@@ -69,7 +68,6 @@ module saury_ar_merge (
     ) u_receive (
       .clk(clk),
       .rst_n(rst_n),
-      .pin_rst_n(rst_n),
       .scan_en(scan_en),
       .in_valid(slice_valid[slice]),
       .in_ready(slice_ready[slice]),
@@ -119,10 +117,10 @@ module saury_ar_merge (
   assign spare_valid_next = out_free ? (spare_valid && issue) : (spare_valid || issue);
 
   // The pin's valid is cleared asynchronously, so that it is 0 as soon as the
-  // reset pin falls and cannot go metastable then. Its release is timed as
+  // reset falls and cannot go metastable then; the release is timed as
   // recovery.
-  always_ff @(posedge clk or negedge pin_rst_n) begin
-    if (!pin_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       m_arvalid <= 1'b0;
     end else begin
       m_arvalid <= out_valid_next;

@@ -6,7 +6,6 @@
 module saury_fill_return (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         pin_rst_n,
   input  logic         scan_en,
 
   // fill port
@@ -42,7 +41,6 @@ module saury_fill_return (
   ) u_skid (
     .clk(clk),
     .rst_n(rst_n),
-    .pin_rst_n(pin_rst_n),
     .scan_en(scan_en),
     .in_valid(fill_valid),
     .in_ready(fill_ready),

@@ -4,7 +4,6 @@ module saury_ingress
 (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        pin_rst_n,
   input  logic        scan_en,
   input  logic        req_valid,
   output logic        req_ready,
@@ -23,7 +22,6 @@ module saury_ingress
   ) u_skid (
     .clk(clk),
     .rst_n(rst_n),
-    .pin_rst_n(pin_rst_n),
     .scan_en(scan_en),
     .in_valid(req_valid),
     .in_ready(req_ready),

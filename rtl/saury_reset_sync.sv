@@ -3,8 +3,7 @@ module saury_reset_sync (
   input  logic clk,
   input  logic raw_rst_n,
   input  logic test_mode,
-  output logic rst_n,
-  output logic pin_rst_n
+  output logic rst_n
 );
 
   logic stage1;
@@ -22,9 +21,5 @@ module saury_reset_sync (
 
   // the tester drives reset straight from the pin
   assign rst_n = test_mode ? raw_rst_n : stage2;
-
-  // The flops behind the ready and valid pins clear from the pin itself, so that they do not
-  // wait for the reset tree, and release with the synchronized reset.
-  assign pin_rst_n = raw_rst_n && rst_n;
 
 endmodule

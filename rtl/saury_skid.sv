@@ -9,7 +9,6 @@ module saury_skid #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             pin_rst_n,
   input  logic             scan_en,
   input  logic             in_valid,
   output logic             in_ready,
@@ -76,11 +75,11 @@ module saury_skid #(
   assign ready_next = count_next == 2'd0 || (count_next == 2'd1 && !in_ready);
 
   // A pin's ready is cleared asynchronously, so that it is 0 as soon as the
-  // reset pin falls and cannot go metastable then. Its release is timed as
-  // recovery. On the slice boundary the sender is in reset with us.
+  // reset falls and cannot go metastable then; the reset's release is timed
+  // as recovery. On the slice boundary the sender is in reset with us.
   if (PORT_REGISTER) begin : g_pin_ready
-    always_ff @(posedge clk or negedge pin_rst_n) begin
-      if (!pin_rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
         in_ready <= 1'b0;
       end else begin
         in_ready <= ready_next;

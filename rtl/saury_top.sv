@@ -69,24 +69,20 @@ module saury_top
 
   // resets
   logic core_rst_n;
-  logic core_pin_rst_n;
   logic fabric_rst_n;
-  logic fabric_pin_rst_n;
 
   saury_reset_sync u_core_reset_sync (
     .clk(clk),
     .raw_rst_n(rst_n),
     .test_mode(test_mode),
-    .rst_n(core_rst_n),
-    .pin_rst_n(core_pin_rst_n)
+    .rst_n(core_rst_n)
   );
 
   saury_reset_sync u_fabric_reset_sync (
     .clk(hclk),
     .raw_rst_n(hresetn),
     .test_mode(test_mode),
-    .rst_n(fabric_rst_n),
-    .pin_rst_n(fabric_pin_rst_n)
+    .rst_n(fabric_rst_n)
   );
 
   // slice-side signals
@@ -117,7 +113,6 @@ module saury_top
   saury_ingress u_ingress0 (
     .clk(clk),
     .rst_n(core_rst_n),
-    .pin_rst_n(core_pin_rst_n),
     .scan_en(scan_en),
     .req_valid(req0_valid),
     .req_ready(req0_ready),
@@ -131,7 +126,6 @@ module saury_top
   saury_ingress u_ingress1 (
     .clk(clk),
     .rst_n(core_rst_n),
-    .pin_rst_n(core_pin_rst_n),
     .scan_en(scan_en),
     .req_valid(req1_valid),
     .req_ready(req1_ready),
@@ -189,7 +183,6 @@ module saury_top
   saury_ar_merge u_ar_merge0 (
     .clk(clk),
     .rst_n(core_rst_n),
-    .pin_rst_n(core_pin_rst_n),
     .scan_en(scan_en),
     .slice_valid(merge_valid[0]),
     .slice_ready(merge_ready[0]),
@@ -209,7 +202,6 @@ module saury_top
   saury_ar_merge u_ar_merge1 (
     .clk(clk),
     .rst_n(core_rst_n),
-    .pin_rst_n(core_pin_rst_n),
     .scan_en(scan_en),
     .slice_valid(merge_valid[1]),
     .slice_ready(merge_ready[1]),
@@ -234,7 +226,6 @@ module saury_top
   saury_fill_return u_fill_return0 (
     .clk(clk),
     .rst_n(core_rst_n),
-    .pin_rst_n(core_pin_rst_n),
     .scan_en(scan_en),
     .fill_valid(fill0_valid),
     .fill_ready(fill0_ready),
@@ -252,7 +243,6 @@ module saury_top
   saury_fill_return u_fill_return1 (
     .clk(clk),
     .rst_n(core_rst_n),
-    .pin_rst_n(core_pin_rst_n),
     .scan_en(scan_en),
     .fill_valid(fill1_valid),
     .fill_ready(fill1_ready),
@@ -290,7 +280,6 @@ module saury_top
     .hclk(hclk),
     .raw_rst_n(hresetn),
     .rst_n(fabric_rst_n),
-    .pin_rst_n(fabric_pin_rst_n),
     .cfg_hsel(cfg_hsel),
     .cfg_haddr(cfg_haddr),
     .cfg_htrans(cfg_htrans),
