@@ -25,7 +25,7 @@ foreach {reset clock budget pins} {
   rst_n clk 590 {req0_ready req1_ready fill0_ready fill1_ready m0_arvalid m1_arvalid}
   hresetn hclk 1250 {cfg_hresp}
 } {
-  set mean [expr {1e12 * [mean_clock_arrival $clock]}]
+  set mean [mean_clock_arrival $clock]
   set worst 0
   foreach pin $pins {
     set path [lindex [find_timing_paths -fall_from [get_ports $reset] -to [get_ports $pin] -path_delay max] 0]
