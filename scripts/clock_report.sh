@@ -43,6 +43,7 @@ name=$(basename "$(dirname "$database")")
 
 rows=()
 networks=()
+notes=()
 for corner in $corners; do
   libs=$out/${name}_$corner.libs
   sed "s|^|$platform/|" "$platform/lists/lib_${corner,,}.txt" > "$libs"
@@ -62,6 +63,7 @@ for corner in $corners; do
     case $line in
       "clock_report: result "*) rows+=("${line#clock_report: result }") ;;
       "clock_report: network "*) networks+=("${line#clock_report: network }") ;;
+      "clock_report: "*" memory clock pins, left out of the register rows") notes+=("${line#clock_report: }") ;;
       "clock_report: done") ;;
       "clock_report: FAIL"*) fail "${line#clock_report: FAIL, }" ;;
       *"STA-1212"*"timing group from output port.") ;;
@@ -77,6 +79,9 @@ done
   printf '%-12s %-6s %-10s %9s %9s %9s %8s %6s\n' level corner clock registers early_min late_max mean skew
   for row in "${rows[@]}"; do
     printf '%-12s %-6s %-10s %9s %9s %9s %8s %6s\n' $row
+  done
+  for note in "${notes[@]}"; do
+    echo "$note"
   done
   echo
   echo "transitions at every pin of the clock network (ps), and the network's power (mW)"

@@ -110,6 +110,7 @@ foreach clock [all_clocks] {
   # the whole of the view's spread, a wider span than its own report's spread of register means.
   # The row names the clock with "+blocks" and counts each block as its registers' two ends.
   set blocks 0
+  set memories 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
@@ -118,9 +119,10 @@ foreach clock [all_clocks] {
       if {$pin eq "NULL"} continue
       set pin_clocks [lmap pin_clock [get_property $pin clocks] {get_name $pin_clock}]
       if {$name ni $pin_clocks} continue
+      # With no view given, the blocks are the level's memories, which hold no clock tree.
       if {![info exists ::env(BLOCK_LIB)] || $::env(BLOCK_LIB) eq ""} {
-        puts "clock_report: FAIL, [get_full_name $pin] is a hardened block's clock pin and no view is given"
-        exit 1
+        incr memories
+        continue
       }
       set master [[$inst getMaster] getName]
       set paths [view_clock_tree_paths $::env(BLOCK_LIB) $master [[$iterm getMTerm] getName]]
@@ -143,6 +145,9 @@ foreach clock [all_clocks] {
   if {$blocks > 0} {
     puts [format "clock_report: result %s %s %s+blocks %d %.1f %.1f %.1f %.1f" $block $corner $name $count \
       $early_min $late_max $mean [expr {$middle_max - $middle_min}]]
+  }
+  if {$memories > 0} {
+    puts "clock_report: $block $corner $name reaches $memories memory clock pins, left out of the register rows"
   }
 }
 # Every pin of the clock network: tree buffers, clock gates, hardened blocks and registers
