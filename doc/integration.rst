@@ -51,9 +51,18 @@ hresetn  hclk    active low, asserted asynchronously, released through two flops
 ======== ======= ================================================================
 
 Every flop behind the synchronizers has a synchronous reset, so each clock
-must run while its reset is low. The one exception is ``cfg_hreadyout``,
-which ``hresetn`` sets directly, so that it reads 1 through every fabric
-reset. Each reset must stay low for at least 16 cycles of both clocks (40 ns
+must run while its reset is low. The flops that drive the ready, valid and
+response pins are the exception. The synchronized reset clears
+``req*_ready``, ``fill*_ready``, ``m*_arvalid`` and ``cfg_hresp``
+asynchronously, and ``hresetn`` sets ``cfg_hreadyout`` directly, so that
+it reads 1 through every fabric reset. A clock edge that follows the fall of
+``rst_n`` by at least 1.4 ns at the pins sees the core's ready and
+valid pins at 0, and an ``hclk`` edge that follows the fall of ``hresetn``
+by at least 1.7 ns sees ``cfg_hresp`` at 0. No transfer is taken from
+that edge on, and none of these pins can go metastable when its reset
+falls. Both leads are the slow corner's, from the fall through the
+synchronizer and the reset tree to the pin plus the pin's output budget,
+less the mean clock arrival at the registers (``make top-reset-fall``). Each reset must stay low for at least 16 cycles of both clocks (40 ns
 at speed). The reset pins carry no input delay. Their arrival at the
 synchronizers is bounded by one core period (1.176 ns) and has no hold check.
 
@@ -193,7 +202,9 @@ chains     clock  path
 =========  =====  ==========================================================
 
 ``scan_in[19:0]`` enter on the north edge and ``scan_out[19:0]`` leave on
-the south edge. Every flop except the reset synchronizers is on a chain, and
+the south edge. Every flop is on a chain except the reset synchronizers and
+the eight flops that a reset clears or sets asynchronously (``req*_ready``,
+``fill*_ready``, ``m*_arvalid``, ``cfg_hresp`` and ``cfg_hreadyout``), and
 no chain crosses a clock. In functional operation ``scan_en`` and
 ``test_mode`` must be held at 0.
 

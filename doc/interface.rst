@@ -531,10 +531,16 @@ the clock after the reset pin rises. Each reset must stay low for at least
 
 Core reset (``rst_n``) alone:
 
-* From the first rising ``clk`` edge after ``rst_n`` falls,
-  ``req*_ready``, ``fill*_ready`` and ``m*_arvalid`` are 0. A pending AR is
-  withdrawn, which AXI permits only because the memory network is reset
-  with the core domain.
+* ``req*_ready``, ``fill*_ready`` and ``m*_arvalid`` clear as ``rst_n``
+  falls, through the synchronizer and without a clock edge, so none of them
+  can go metastable then. At
+  every rising ``clk`` edge that follows the fall of ``rst_n`` by at least
+  1.4 ns at the pins they are 0, so from the first such edge, the second or
+  third after the fall, no transfer is taken on ``req*``, ``fill*`` or
+  ``m*_ar*``. At an earlier edge a port
+  may still show a handshake, and that transfer is lost with the rest of the
+  traffic that the reset cuts. A pending AR is withdrawn, which AXI permits
+  only because the memory network is reset with the core domain.
 * Caches, miss trackers, replay queues and crossbar queues are emptied.
   Every register returns to its reset value, so every surface is disabled,
   PREFETCH is 0 and the counters are 0.
@@ -567,8 +573,10 @@ Fabric reset (``hresetn``) alone:
 * ``cfg_hreadyout`` is 1 while ``hresetn`` is low, from the moment it
   falls and without a clock edge, as the AMBA AHB-Lite protocol
   specification asks in its reset section. The pin sets that flop directly.
-  From the first ``hclk`` edge after ``hresetn`` falls, ``cfg_hresp`` and
-  ``cfg_hrdata`` are 0 too. All three stay so until a transfer is sampled.
+  ``cfg_hresp`` clears as ``hresetn`` falls, through the synchronizer,
+  and is 0 at every ``hclk`` edge that follows the fall by at least
+  1.7 ns at the pins. ``cfg_hrdata`` is 0 from the first ``hclk`` edge
+  after the fall. All three stay so until a transfer is sampled.
   This holds at power-up as well.
 * Only the AHB-Lite protocol logic and its half of the crossing are reset.
   Descriptors, PREFETCH, CONTROL, counters and all traffic on the request,

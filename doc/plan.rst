@@ -89,7 +89,12 @@ through the AHB crossing or a reset synchronizer.
 
 ``rst_n`` and ``hresetn`` each enter a two-stage synchronizer with
 asynchronous assertion (saury_reset_sync). Every other flop has a
-synchronous reset, because no ASAP7 scan flop has an asynchronous one. In
+synchronous reset, because no ASAP7 scan flop has an asynchronous one, with
+two kinds of exception at the top's pins. The synchronized reset clears the
+flops of ``req*_ready``, ``fill*_ready``, ``m*_arvalid`` and ``cfg_hresp``
+asynchronously, so that no port takes a transfer once its logic is in reset
+and none of them can go metastable when the reset falls. ``hresetn`` sets
+``cfg_hreadyout`` directly. These eight flops are not scan flops. In
 test mode the synchronizer output is replaced by the raw port so that the
 tester controls reset. The top's own logic runs straight from the
 synchronizer output, and each slice gets a registered copy of it on its
@@ -912,7 +917,8 @@ the bumps are modelled as pad areas on the straps.
 Test
 ----
 
-Every flop except the reset synchronizers is a scan flop. Yosys maps to
+Every flop except the reset synchronizers and the eight asynchronous pin
+flops (see Clocks, modes and resets) is a scan flop. Yosys maps to
 non-scan flops, and a project script swaps them for SDFH flops and stitches
 the chains by location, with no chain crossing a clock. There are 20 chains.
 Chains 4c to 4c + 3 (c = 0 to 3) enter slice c in the north row, continue
@@ -1010,6 +1016,14 @@ d459248    ``cfg_hreadyout`` set directly by           the AMBA AHB-Lite protoco
                                                        HRESETn is asserted; it read 0 for
                                                        up to three ``hclk`` edges at
                                                        power-up
+47f4d90    ``req*_ready``, ``fill*_ready``,             the requirements (no port
+           ``m*_arvalid`` and ``cfg_hresp`` cleared     accepts a transfer while the
+           asynchronously by the synchronized reset     logic behind it is in reset): the
+                                                       flops took the reset
+                                                       synchronously, so they read 1 at
+                                                       the first edge after ``rst_n``
+                                                       fell and could go metastable
+                                                       (bench ``core_reset_fall``)
 =========  ==========================================  ==================================
 
 Estimates
