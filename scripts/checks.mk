@@ -185,7 +185,7 @@ check-cases:
 	  $(SLICE_FINAL_ODB) $(basename $(SLICE_FINAL_ODB)).spef $(SLICE_FUNC_SDC),clock network pins of saury_slice over 20)
 	sed 's/"1ps"/"1ns"/' $(subst {vt},ss,$(TOP_CHECK_SLICE_LIB)) > $(CASES)/slice_view_ns_ss.lib
 	$(call expect_failure,clock_view_unit,CLOCK_CORNERS=SS scripts/clock_report.sh $(CASES)/clock_view_unit \
-	  $(TOP_CHECK_ODB) $(TOP_CHECK_SPEF) $(TOP_FUNC_SDC) $(CASES)/slice_view_ns_{vt}.lib,does not give time in ps)
+	  $(TOP_FINAL_ODB) $(basename $(TOP_FINAL_ODB)).spef $(TOP_FUNC_SDC) $(CASES)/slice_view_ns_{vt}.lib,does not give time in ps)
 	$(call expect_failure,clock_placed,scripts/clock_report.sh $(CASES)/clock_placed $(SLICE)/3_place.odb \
 	  $(SLICE)/3_place.spef $(SLICE_FUNC_SDC),missing)
 	$(call expect_failure,scan_fork,python3 scripts/scan_shift.py saury_slice $(CASES) tests/cases/scan_fork.v,scan paths leave)
