@@ -85,6 +85,13 @@ run  level   stage reached          WNS (ns)   TNS (ns)    hold (ns)   overflow 
 74   top     ECO routed, extracted  +0.0218    0           +0.0072 FF  0         0                      21_tree_rebuild.rst
 75   top     threshold swap         +0.0218    0           +0.0120 FF  0         0      5,471           21_tree_rebuild.rst
 76   top     full sign-off, FAIL    +0.0256    0           +0.0121 FF  0         0      5,471           21_tree_rebuild.rst
+77   slice   release sign-off PASS  +0.0305    0           +0.0075 FF  0         0      3,982 (56.2%)   22_core_reset.rst
+78   top     placement, crossings                                                                        22_core_reset.rst
+79   top     global route repaired  +0.0325    0           +0.0085 FF  4                                22_core_reset.rst
+80   top     detailed route, final  -0.0945    -3.298      +0.0062 FF  0         0                      22_core_reset.rst
+81   top     ECO routed, extracted  -0.0109    -0.1248     +0.0088 FF  0         0                      22_core_reset.rst
+82   top     threshold swap         +0.0078    0           +0.0120 FF  0         0      5,500           22_core_reset.rst
+83   top     full sign-off, OPEN    +0.0117    0           +0.0119 FF  0         0      5,500 (76.7%)   22_core_reset.rst
 ===  ======  =====================  =========  ==========  ==========  ========  =====  ==============  ===========================
 
 Run 6 is the slice's clock tree, routing and fill on the scripts of commit
@@ -206,4 +213,14 @@ ECO stopped on STA-1670 and ran again with the fix of commit 004e64f on
 the same build. Run 71 is the slice's ``--release`` run on that build,
 PASS. Run 76, the top's sign-off on that ``7_1_vt``, gave SIGNOFF FAIL on the
 record check alone (cell area below release 1.1's) beside the open IR
-'tool:' row. These runs are not a release; release 1.1 (runs 63 to 68) stands.
+'tool:' row. These runs are not a release, and release 1.1 (runs 63 to 68) stood until
+run 83.
+
+Runs 77 to 83 are ``make signoff`` from a fresh clone with the RTL of
+commit 47f4d90, whose pin flops the synchronized reset clears
+asynchronously, in an empty build folder that two stopped starts had used
+first (runs/22_core_reset.rst). Run 78 is sign-off's crossings check on
+the placed top of commit 1dfb457, FAIL, which commit d7ce99a reverted; it
+is not in the build. Run 83, the top's ``--record`` run on ``7_1_vt``,
+gave SIGNOFF OPEN on the IR 'tool:' row alone and wrote
+``runs/signoff.csv``. Its figures supersede release 1.1's in the README.

@@ -21,16 +21,16 @@ saury_top,bench_cycles,3739
 saury_top,bench_fill_latency_cycles,7
 saury_top,bench_hit_latency_cycles,10
 saury_top,bench_requests_per_cycle,2
-saury_top,cell_area_um2,6124.96
+saury_top,cell_area_um2,5499.74
 saury_top,core_area_um2,161050
 saury_top,die_area_um2,162895
 saury_top,excepted_endpoints,326
 saury_top,exceptions,14
-saury_top,hold_slack_ns,0.005743
+saury_top,hold_slack_ns,0.011853
 saury_top,max_delays_ns,1.176
 saury_top,period_ns,1.176
-saury_top,power_mw,308.848
-saury_top,setup_slack_ns,0.00798
-saury_top,synth_cells,25705
-saury_top,timed_endpoints,38746
-saury_top,wire_length_um,659506
+saury_top,power_mw,307.838
+saury_top,setup_slack_ns,0.011713
+saury_top,synth_cells,25710
+saury_top,timed_endpoints,38710
+saury_top,wire_length_um,666265
